@@ -47,7 +47,11 @@ list format of the design specification: entry k in bits [12k+11:12k], symbol
 in [12k+5:12k], cost in [12k+11:12k+6], sorted by rising cost. A frame is 768
 transfers in symbol order (symbol v = 96j + t), the first with ``det_first``
 and the last with ``det_last``. ``det_valid`` may fall between transfers of a
-frame, and ``det_valid`` must not depend on ``det_ready``.
+frame, and ``det_valid`` must not depend on ``det_ready``. The non-void
+entries of a list carry distinct symbols, and the decoder's result for any
+other list is not specified. The costs are on the scale that the
+missing-entry offset assumes, so the offset is set for the detector's cost
+scale.
 
 ``det_ready`` is low only:
 

@@ -117,7 +117,9 @@ number winning a tie, and moves that track's head to its next position. A
 track whose positions are used up takes no further part. A picked candidate
 is *emitted* as the next output entry unless its symbol was already emitted
 in this operation, and its cost is saturated at 63. Ten picks emit at most ten
-entries. When duplicates leave fewer than ten, the remaining entries repeat
+entries. The ECN does not skip void entries of its inputs: a position that
+uses one is picked like any other and emits nothing, because its symbol has
+already been emitted. When duplicates leave fewer than ten, the remaining entries repeat
 the last emitted one, as for any list. Because every track is sorted, the
 output comes out sorted by cost, and because inputs start at cost 0, so does
 the output.
@@ -150,9 +152,12 @@ decision is the best candidate's symbol divided by h(L, k). The gap is the
 second's cost minus the best's, computed at full width and then saturated at
 63. The weak compare and the smallest gap both use this saturated value.
 
-Example: with U = ((5, 0), (9, 1), ...) and C = ((5, 40), (9, 2), ...), the
-candidates 0 and 1 cost 40 and 3, so symbol 9 is the best, and the gap is
-37 if no other candidate is below 40.
+When the posterior has only one candidate, there is no second, and the gap
+is 63.
+
+Example: with U = ((5, 0), (9, 1), ...) and C = ((9, 0), (5, 38), ...), the
+candidates 0 and 1 cost 38 and 1, so symbol 9 is the best, and the gap is 37
+if no other candidate is below 38.
 
 Syndrome and early stop
 -----------------------
