@@ -41,7 +41,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": "model/nbldpc_model.py",
+  "model": "model/decoder.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/nbldpc_func.sdc"]},

@@ -87,7 +87,12 @@ The writer counts the symbols of a frame. A frame is malformed when
 Transfers outside a frame (before a ``det_first``, or after a malformed
 frame's end until the next ``det_first``) are taken and ignored. Every
 dropped frame counts in the malformed-frame counter. A malformed frame never
-reaches the decoder.
+reaches the decoder. A discarded frame that is also malformed counts in both
+the overflow and the malformed-frame counters. A ``det_first`` that ends a
+discarded frame early is taken even if the backlog flag has cleared
+meanwhile, and its frame is discarded when no slot is free. A transfer with
+both ``det_first`` and ``det_last`` inside a frame drops two frames and counts
+two malformed frames.
 
 Buffer-manager port
 ===================
@@ -145,6 +150,14 @@ status meaning
 2     unknown address: nothing was written; read data is 0
 ===== =========================================================
 
+In detail, when a packet's bytes are sampled at ``ring_clk`` edges E to
+E + 3 and ``ring_in_valid`` is low at E + 4, the node drives the forwarded
+bytes from edges E + 5 to E + 8, so the next node samples byte 0 at E + 6.
+The node's own reply leaves at the first edge at which its output is free, and
+has priority there: a packet whose first byte would leave during the reply or
+the idle cycle after it is dropped. With ``clk`` at 1.0 GHz the first reply
+byte leaves 13 ``ring_clk`` cycles after the request's first byte.
+
 The controller keeps one access in flight at a time: it sends the next
 request after the reply of the last has returned. A packet that arrives while
 the node is sending a reply of its own is dropped. The controller waits three
@@ -193,7 +206,9 @@ All other addresses reply with status 2.
 ``weak_threshold``, ``missing_offset`` and ``iteration_limit`` are sampled
 when a codeword starts, so a write while decoding applies from the next
 codeword. The decode cycle count runs from the start of a codeword to the end
-of its decoding (saturating at 0xFFFF).
+of its decoding (saturating at 0xFFFF). It counts from the period boundary
+at which the codeword starts to the end of the last layer's drain, and leaves
+out the few cycles that write the header and the grade.
 
 Where requests meet
 ===================

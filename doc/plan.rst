@@ -272,7 +272,11 @@ of a check therefore come in two groups: U0, U1, U6 and U7 land before the
 check's period starts, and U2 to U5 land early in it, before cycles 11 and 22
 that first need them. An assertion in the list store fails if a list is
 written while a pending read still needs it. The F and B lists are
-double-buffered where the merge still reads the previous check's list.
+double-buffered where the merge still reads the previous check's list. F6
+and B1 give up their slots from cycle 22, so POST_C0_CYCLE and POST_C7_CYCLE
+lie in cycles 1 to 21 and are not multiples of 11. Because the merge reads U7
+at cycle 11, U7 of check n lands only after cycle max(POST_C7_CYCLE, 11) of
+period n - 1.
 
 Message-read latency
 --------------------
@@ -337,7 +341,23 @@ throughput                     4,608 bits in 30 us, about 150 Mb/s
 
 The drain is the time from the last period's start to the landing of the last
 message write: one more period for the merge, the posterior and write
-latency, and the read lead of the next layer.
+latency, and the read lead of the next layer. Periods run on unbroken across
+layers, so the drain rounds up to two periods. After layer 1 the next layer
+may begin reading before the stop decision of the iteration. A stop cancels
+those reads, which only fill list stores, and the channel slot is released a
+few cycles later.
+
+======= ============ ========== ======================= ==============
+NUM_CNU layer        iteration  codeword, 8 iterations  scaled limits
+======= ============ ========== ======================= ==============
+2       3,300 (50)   6,600      52,889                  7,200 / 60,000
+3       2,244 (34)   4,488      35,994                  4,800 / 40,000
+4       1,716 (26)   3,432      27,547                  3,600 / 30,000
+6       1,188 (18)   2,376      19,106                  2,400 / 20,000
+======= ============ ========== ======================= ==============
+
+These are the worst-case figures that ``scripts/schedule.py`` derives, in
+cycles (layers also in periods).
 
 Frames and buffer slots
 =======================
@@ -357,7 +377,8 @@ finished output slot, and an output stall never holds off the input. The
 block holds four codewords at most, so it cannot absorb an output stall of any
 length. When the sequencer has a full channel slot and waits for an output
 slot, it sets a *backlog* flag, which it clears the next time it finds no full
-channel slot. ``det_ready`` is low only while both channel slots are taken and
+channel slot. The flag is set while the decoder is idle, a channel slot is
+full and both output slots are owned. ``det_ready`` is low only while both channel slots are taken and
 the backlog flag is clear, which is the decoder's own rate. With the flag set,
 a frame that finds no free channel slot is taken whole, discarded, and counted
 in the overflow register. Every frame is numbered, discarded ones included,
@@ -447,6 +468,18 @@ checkerboard, one operation a cycle. The longest group takes
 slots are free and the detector writer is between frames; otherwise it is
 refused and a status bit says so. From acceptance until BIST is done,
 ``det_ready`` and ``bm_valid`` are low, and afterwards every slot is free.
+
+The project's simulation models of ``fakeram_256x128`` and
+``fakeregfile_128x64`` take a planted fault from the plusarg ``+fault=``, a
+comma-separated list of macro names (C0 to C7, M0 to M7, O0, O1). A name
+selects the instance whose path ends in ``u_channel_bank_N.u_sram``,
+``u_message_bank_N.u_sram`` or ``u_output_slot_N.u_regfile``, and an unknown
+name stops the simulation. In a faulty macro, bit 5 of word 37 reads as 0
+whatever was written. Word 37 and bit 5 are both odd, so the checkerboard
+stores the same value there as the solid background, and the r1 reads of the
+third and fifth March elements fail in both backgrounds. Only that macro's
+fail bit is set. Both models return a word's old contents when it is read and
+written on one edge, as the Liberty views suggest.
 
 Test
 ====

@@ -2,7 +2,7 @@
 package nbldpc_pkg;
 
   // Sizing
-  localparam int NUM_CNU = 4;
+  localparam int NUM_CNU = 2;
   localparam int ENTRIES = 10;
   localparam int ENTRY_BITS = 12;
   localparam int LIST_BITS = ENTRIES * ENTRY_BITS;
