@@ -135,11 +135,11 @@ byte  content
 A node counts valid bytes and restarts its count whenever ``ring_in_valid``
 is low. A run of other than four bytes is dropped without being forwarded, so
 a reset in mid-packet cannot shift the framing for good. A request whose hop
-count is not zero, and every reply, is forwarded with its hop count
-decremented (replies unchanged) and a fixed latency of six ``ring_clk``
+count is not zero, and every reply, is forwarded: a request with its hop
+count decremented, a reply with all four bytes unchanged, and a fixed latency of six ``ring_clk``
 cycles from the first byte in to the first byte out. A request with hop count
 zero is taken: the node performs the access and sends the reply in its place,
-with the command's bit 7 set, the status in bits [2:1], the address, and the
+with byte 0 at zero, the command's bit 7 set, the status in bits [2:1], the address, and the
 read data (the write data for a write).
 
 ===== =========================================================
@@ -233,11 +233,13 @@ BIST request with all slots free                      accepted; ``det_ready`` an
 BIST request                                          longer between frames
 register write while decoding                         applies from the next
                                                       codeword
-two codewords finish in order                         they leave in the order they
-                                                      finished
+both channel slots full when an output slot frees     the older frame starts first,
+                                                      so codewords leave in the
+                                                      order their frames arrived
 ring access during a core reset                       reply with status 1
 ring reset during an access                           access dropped, no reply
 ==================================================== ============================
 
-After a BIST run, the fail bits stay until the next accepted BIST start. A BIST
+After a BIST run, the fail bits stay until the next accepted BIST start, and
+an accepted start also clears the refused bit. A BIST
 request while BIST runs is refused.

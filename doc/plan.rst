@@ -489,3 +489,37 @@ Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of lengths within
 cells by a script on the database, since the flow's scan replacement does not
 work on ASAP7. The reset synchronizers are left out of the chains, and no chain
 ends on a synchronizer's first stage.
+
+Sizing
+======
+
+The first synthesis ran at NUM_CNU = 4 (run ``synth-cnu4`` in ``runs/``). It
+gave 210,754 cells and 51,357 um2 with the macros, far above the planned
+80,000, because one check-node unit alone came to about 45,900 cells
+(6,760 um2):
+
+======================= ======== ======= ==========
+unit                    cells    flops   area (um2)
+======================= ======== ======= ==========
+ECN engine (one of 3)   3,010    462     438
+variable-node front end 12,348   1,310   1,744
+list store              18,847   3,576   2,794
+posterior               7,024    1,054   1,056
+whole CNU               45,866   7,276   6,756
+======================= ======== ======= ==========
+
+These counts come from a synthesis of each module alone with ABC mapping to
+the RVT library at the slow corner. The list store is 4,176 bits of flops,
+and every bit needs a hold multiplexer, since ASAP7 has no flop with an
+enable. The front end holds the 100 symbol compares and 190 rank compares of
+one list a cycle.
+
+The sizing rule takes the value of NUM_CNU in 2, 3, 4 or 6 whose cell count
+comes nearest 50,000. Two units give about 120,000 cells, three about
+165,000 and four about 210,000, so NUM_CNU is 2. The bank count stays at
+eight per memory. The throughput goals of the specification are stated for
+four units and scale as 4 / NUM_CNU, so at two units an iteration may take
+7,200 cycles and a codeword 60,000. The design takes 6,600 and 52,889 (see
+the schedule table above), about 87 Mb/s at eight iterations. The locked
+goals of 3,600 and 30,000 cycles stand as open items until the limits are
+restated for two units.

@@ -107,7 +107,8 @@ module nbldpc_vn_front (
     x_missing = 7'(cost_of(transport_channel, ENTRIES - 1)) + 7'(missing_offset);
     y_missing = 7'(cost_of(transport_message, ENTRIES - 1)) + 7'(missing_offset);
 
-    // In the first layer the result is X itself, voids included
+    // In the first layer the result is X itself, voids included. Ranking a
+    // sorted X by cost and number leaves it in place.
     for (int i = 0; i < ENTRIES; i++) begin
       candidate_symbol[i] = symbol_of(transport_channel, i);
       candidate_symbol[ENTRIES + i] = symbol_of(transport_message, i);
