@@ -37,7 +37,7 @@ Decision
 
 The sizing rule of the specification takes the NUM_CNU in 2, 3, 4 or 6 whose
 count comes nearest 50,000 cells. Two units come to about 114,000 (run
-``synth-cnu2``), three to about 160,000 and four to 210,000, so NUM_CNU is 2.
+``place-cnu2``), three to about 160,000 and four to 210,000, so NUM_CNU is 2.
 Four units would also exceed the 150,000 cells that the sign-off's size check
 allows for the specification's planned 100,000.
 
