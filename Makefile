@@ -1,0 +1,59 @@
+# Build, check and sign off the nbldpc block
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK = build/flow
+NUM_CORES = 8
+RESULTS = $(WORK)/results/asap7/nbldpc/base
+REPORTS = $(WORK)/reports/asap7/nbldpc/base
+
+# The platform sets DONT_USE_CELLS after our config, so the full list goes on make's command line.
+# DFFHQx4 has no scan twin, and we want every flop to map to DFFHQN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all test synth units floorplan place grt image early floorplan-check ci clean
+
+all: place
+
+test:
+	signoff run signoff/nbldpc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test
+
+# Synthesis
+synth:
+	$(ORFS) synth
+
+# Cell count per unit, from a separate run that keeps every module
+units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 scripts/unit_cells.py $(WORK)/reports/asap7/nbldpc/units/synth_stat.txt
+
+# Floorplan, macros, taps and power grid
+floorplan:
+	$(ORFS) floorplan
+
+# Placement, then timing at both corners
+place:
+	$(ORFS) place
+	$(ORFS) RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_timing run
+
+# Global route of the placed block, for congestion
+grt:
+	$(ORFS) RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=3_global_route run
+
+# Picture of the placed block
+image:
+	IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_FILE=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/placement_image.tcl
+
+# Constraints and taps of the placed block against the specification's limits
+early:
+	signoff run signoff/nbldpc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+floorplan-check:
+	openroad -python -exit scripts/check_floorplan.py -- $(RESULTS) flow/config.mk
+
+ci: test place early floorplan-check
+
+clean:
+	rm -rf $(WORK) build/signoff

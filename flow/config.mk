@@ -1,0 +1,58 @@
+# ORFS settings for the flat nbldpc block on asap7
+
+export DESIGN_NAME = nbldpc
+export DESIGN_NICKNAME = nbldpc
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/nbldpc_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# SRAM macros (typical-only views, read at both corners)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# The first flavour gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+# Adders go to ABC rather than to the platform's full-adder cells, for speed.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export CORE_UTILIZATION = 56
+# Height over width, for an outline of 1.4:1
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 2
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export FOOTPRINT_TCL = flow/pin_sides.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_supply.tcl
+
+# Routing layers: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repeatable runs
+export OR_SEED = 1
+
+# Run time
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,119 @@
+# After the tree: macro clock pins back on the register tree, then timing repair on the project's SDC
+#
+# Each macro gets a clock buffer of its own, a sibling of the leaf buffer nearest its clock pin: same
+# input net, placed beside it. The macro so sees about the latency of the flops around it. Hanging the
+# macros on tree nets directly had given 590 ps of slew at the output slots, and choosing the leaf by
+# the flops that drive the macro's inputs had found leaves up to 120 um away, 130 to 210 ps late.
+# The 50 ps hold of the macro pins is then met by delay cells from the hold repair.
+
+set block [ord::get_db_block]
+
+proc clock_port {master_name} {
+  global register_clock_port
+  if {![info exists register_clock_port($master_name)]} {
+    set register_clock_port($master_name) \
+      [lindex [lsort -unique [lmap pin [get_lib_pins -quiet -filter "is_register_clock" */$master_name/*] {get_name $pin}]] 0]
+  }
+  return $register_clock_port($master_name)
+}
+
+# Leaf buffers of the register tree
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set port [clock_port [[$inst getMaster] getName]]
+  if {$port eq "" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm $port] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![dict exists $leaves [$leaf getName]]} {
+    set lib_cell [get_lib_cells -quiet */[[$leaf getMaster] getName]]
+    if {[llength $lib_cell] > 0 && [get_property [lindex $lib_cell 0] is_buffer]} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+}
+if {[dict size $leaves] == 0} {
+  utl::error FLW 942 "no leaf buffer found in the clock tree"
+}
+
+foreach entry $::macro_clock_pins {
+  lassign $entry macro_name port root_name
+  dict lappend macro_ports $macro_name $port
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+dict for {macro_name ports} $macro_ports {
+  set macro [$block findInst $macro_name]
+  lassign [[$macro findITerm [lindex $ports 0]] getAvgXY] ok pin_x pin_y
+
+  # Nearest leaf buffer
+  set best ""
+  foreach leaf [dict values $leaves] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal]} {
+      set tap [$input getNet]
+    }
+  }
+
+  # Own buffer beside the leaf buffer
+  set name [string map {. _ / _} $macro_name]_clkbuf
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tap
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach port $ports {
+    [$macro findITerm $port] connect $net
+  }
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 943 [format "%s: %s from %s, beside %s at %.1f um" $macro_name [join $ports ,] [$tap getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+detailed_placement
+
+# Constraints with propagated clocks
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC_FILE)
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+set macro_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"]
+report_clock_skew > $report
+report_wns -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay min -scenes fast -to $macro_pins -digits 1 >> $report
+set cells_before [llength [$block getInsts]]
+
+# Setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set hold_cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]]
+utl::info FLW 944 "timing repair after the tree: [expr {[llength [$block getInsts]] - $cells_before}] cells more, $hold_cells hold buffers"
+report_clock_skew >> $report
+report_wns -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -to $macro_pins -digits 1 >> $report

@@ -1,0 +1,36 @@
+# Back end: clock tree, routing, final report, timing ECO and hand-off views
+# Included by the Makefile after ORFS, WORK, RESULTS and REPORTS are set.
+
+ECO_RESULTS = $(WORK)/results/asap7/nbldpc/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+VIEWS = build/views
+
+.PHONY: cts route final eco views signoff
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# The ECO reads the base run's final database and leaves its own, with report and GDS, in the eco variant.
+eco:
+	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ECO_ORFS) do-6_report do-gds
+
+# One session a corner for the timing models
+views:
+	$(ECO_ORFS) CORNERS=slow FINAL_VARIANT=eco VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
+	  RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
+	$(ECO_ORFS) CORNERS=fast FINAL_VARIANT=eco VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
+	  RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/nbldpc.gds
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/nbldpc.sdc
+
+# Full rebuild from a clean tree, then sign-off
+signoff: clean
+	$(MAKE) synth floorplan place cts route final eco views
+	signoff run signoff/nbldpc.toml --out build/signoff/full
