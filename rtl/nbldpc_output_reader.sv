@@ -145,6 +145,14 @@ module nbldpc_output_reader (
   always_ff @(posedge clk) begin
     if (pop) begin
       bm_data <= fifo[fifo_read][63:0];
+    end
+  end
+
+  // bm_last is a control output, so it is known from reset on even while no beat is valid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bm_last <= 1'b0;
+    end else if (pop) begin
       bm_last <= fifo[fifo_read][64];
     end
   end
