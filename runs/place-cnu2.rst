@@ -46,7 +46,19 @@ required). Every hold miss is at a macro address or data pin at FF, about
 15 ps short of the macros' 50 ps hold, as the review expected (R14). The
 tree and the repair after it must add delay cells beside the macros.
 
-A trial global route on this database, without a clock tree, was stopped
-after 12 minutes in its overflow iterations because the untreed ``clk`` net
-with 19,133 pins dominated it. Congestion of the band (R8) is judged on the
-database after the clock tree instead.
+A first trial global route on this database, without a clock tree, stalled in
+its overflow iterations on the untreed ``clk`` net with 19,133 pins. The
+``make grt`` target now skips nets of over 1,000 pins, and on the same
+database it reached no overflow after nine extra iterations, in 6 minutes:
+
+================= ========
+layer             usage
+================= ========
+all               22.2%
+M2                35%
+M3                32%
+M6                27%
+================= ========
+
+So the band carries the shared buses with room to spare (R8). Clock nets are
+left out of this route, and the clock tree adds its own wires.

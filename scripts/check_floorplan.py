@@ -5,6 +5,7 @@ settings from CONFIG and the databases 2_floorplan.odb and 3_place.odb from RESU
 per check and exits non-zero if any check fails or cannot run.
 """
 
+import os
 import re
 import sys
 
@@ -32,6 +33,8 @@ def check(name, passed, detail):
 
 
 def read_settings(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  input: {path} is missing")
     settings = {}
     with open(path) as config:
         for line in config:
@@ -42,6 +45,8 @@ def read_settings(path):
 
 
 def read_block(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  input: {path} is missing")
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None:
         raise SystemExit(f"FAIL  input: cannot read {path}")
