@@ -57,3 +57,6 @@ ci: test place early floorplan-check
 
 clean:
 	rm -rf $(WORK) build/signoff
+
+# Clock tree, routing, ECO, views and the full rebuild
+include mk/backend-targets.mk

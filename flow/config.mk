@@ -56,3 +56,6 @@ export OR_SEED = 1
 
 # Run time
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and final stages
+include flow/backend.mk

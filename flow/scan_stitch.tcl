@@ -2,9 +2,10 @@
 #
 # The core is cut at the flops' median height into a south and a north half, and each half is walked
 # in a serpentine of narrow vertical strips from west to east and cut into eight runs of equal count,
-# so every chain keeps to one tile of about 40 x 110 um. The 100 or so flops on ring_clk lead the
-# chain whose tile holds them, through a lockup latch into the clk flops, so a chain changes clock
-# once at most. Runs after global placement, while the placer can still take up the new wires.
+# so every chain keeps to one of 16 tiles. The flops on ring_clk lead the chain whose tile holds them,
+# through a lockup latch into the clk flops, so a chain changes clock once at most. We stitch after
+# global placement, so that repair_design buffers the new nets and detailed placement legalizes the
+# latches.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -120,6 +121,9 @@ foreach clock $minor_clocks {
 set runs [chain_runs $main [lmap i $chains {expr {$length($i) - $minor_length($i)}}]]
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+if {$latch_master eq "NULL"} {
+  utl::error FLW 937 "no DLLx1_ASAP7_75t_L for the lockup latches"
+}
 set report {}
 set wire_total 0
 set lockups 0
@@ -159,7 +163,7 @@ foreach i $chains {
     lassign $segment clock members
     if {$length_here > 0} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${i}_$lockups"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_${i}_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${i}_${lockups}_q"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $clock_net($last_clock)
       [$latch findITerm Q] connect $latch_net
@@ -224,7 +228,7 @@ foreach i $chains {
 global_connect
 
 utl::report "scan stitch: $chain_count chains of [set length([expr {$chain_count - 1}])] to $length(0) flops,\
-  $lockups lockup latches, [format %.0f [expr {$wire_total / double($dbu)}]] um of chain wire by Manhattan estimate"
+  lockup latches $lockups, chain wire [format %.0f [expr {$wire_total / double($dbu)}]] um by Manhattan estimate"
 set plain {}
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {

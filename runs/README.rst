@@ -14,6 +14,7 @@ run             NUM_CNU     stage       WNS (ns) TNS (ns) hold (ns) overflow DRC
 synth-cnu4      4           synthesis   n/a      n/a      n/a       n/a      n/a    51,357
 synth-cnu2      2           synthesis   n/a      n/a      n/a       n/a      n/a    38,182
 place-cnu2      2           placement   +0.016   0        -0.015    0        n/a    38,508
+route-trial     2           global rt.  +0.0005  0        +0.009    0        n/a    39,558
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 Areas include the 23,034 um2 of the 18 macros.
