@@ -1,6 +1,6 @@
-==========================================
+================================================
 Hongshui-NBLDPC decoder: interface specification
-==========================================
+================================================
 
 This document gives everything that is seen at the ports and registers of the
 ``nbldpc`` block, enough to verify it from. The algorithm that turns channel
@@ -139,16 +139,16 @@ count is not zero, and every reply, is forwarded: a request with its hop
 count decremented, a reply with all four bytes unchanged, and a fixed latency of six ``ring_clk``
 cycles from the first byte in to the first byte out. A request with hop count
 zero is taken: the node performs the access and sends the reply in its place,
-with byte 0 at zero, the command's bit 7 set, the status in bits [2:1], the address, and the
-read data (the write data for a write).
+with byte 0 at zero, the command's bit 7 set, the status in bits [2:1], the
+address, and the read data (the write data for a write).
 
-===== =========================================================
+====== =========================================================
 status meaning
-===== =========================================================
-0     done
-1     core reset: the access met a core reset and was not done
-2     unknown address: nothing was written; read data is 0
-===== =========================================================
+====== =========================================================
+0      done
+1      core reset: the access met a core reset and was not done
+2      unknown address: nothing was written; read data is 0
+====== =========================================================
 
 In detail, when a packet's bytes are sampled at ``ring_clk`` edges E to
 E + 3 and ``ring_in_valid`` is low at E + 4, the node drives the forwarded
@@ -171,35 +171,35 @@ read-only address changes nothing and replies done. Counters saturate at their
 all-ones value and are cleared by ``rst_n`` only. Multi-byte counters are read
 a byte at a time, and the bytes of one value are not sampled together.
 
-======= ============== ====== ======= ==========================================
-address name           access reset   content
-======= ============== ====== ======= ==========================================
-0x00    id             r      0x4E    block identifier
-0x01    bist_control   w      0       bit 0: 1 requests a BIST run
-0x02    weak_threshold rw     8       bits [5:0]: weak-gap threshold
-0x03    missing_offset rw     8       bits [5:0]: missing-entry offset
-0x04    iteration_limit rw    8       bits [3:0]: 1 to 8; 0 writes as 1, 9 to
-                                      15 as 8
-0x05    bist_status    r      0       bit 0 running, bit 1 done, bit 2
-                                      refused, bit 3 any macro failed
-0x06    last_codeword  r      0       bits [3:0] iterations run, bit 4 converged,
-                                      bit 5 failed
-0x07    overflow_count r      0       frames discarded for lack of a slot
-0x08    frames_low     r      0       frames started, bits [7:0]
-0x09    frames_high    r      0       frames started, bits [15:8]
-0x0A    decoded_low    r      0       codewords decoded, bits [7:0]
-0x0B    decoded_high   r      0       codewords decoded, bits [15:8]
-0x0C    malformed_count r     0       malformed frames dropped
-0x0D    failed_count   r      0       codewords that failed
-0x0E    cycles_low     r      0       decode cycles of the last codeword,
-                                      bits [7:0]
-0x0F    cycles_high    r      0       same, bits [15:8]
-0x10    bist_fail_c    r      0       fail bits of C0 (bit 0) to C7 (bit 7)
-0x11    bist_fail_m    r      0       fail bits of M0 (bit 0) to M7 (bit 7)
-0x12    bist_fail_o    r      0       fail bits of O0 (bit 0) and O1 (bit 1)
-0x13    bist_cycles_low r     0       cycles of the last BIST run, bits [7:0]
-0x14    bist_cycles_high r    0       same, bits [15:8]
-======= ============== ====== ======= ==========================================
+======= ================ ====== ======= ==========================================
+address name             access reset   content
+======= ================ ====== ======= ==========================================
+0x00    id               r      0x4E    block identifier
+0x01    bist_control     w      0       bit 0: 1 requests a BIST run
+0x02    weak_threshold   rw     8       bits [5:0]: weak-gap threshold
+0x03    missing_offset   rw     8       bits [5:0]: missing-entry offset
+0x04    iteration_limit  rw     8       bits [3:0]: 1 to 8; 0 writes as 1, 9 to
+                                        15 as 8
+0x05    bist_status      r      0       bit 0 running, bit 1 done, bit 2
+                                        refused, bit 3 any macro failed
+0x06    last_codeword    r      0       bits [3:0] iterations run, bit 4 converged,
+                                        bit 5 failed
+0x07    overflow_count   r      0       frames discarded for lack of a slot
+0x08    frames_low       r      0       frames started, bits [7:0]
+0x09    frames_high      r      0       frames started, bits [15:8]
+0x0A    decoded_low      r      0       codewords decoded, bits [7:0]
+0x0B    decoded_high     r      0       codewords decoded, bits [15:8]
+0x0C    malformed_count  r      0       malformed frames dropped
+0x0D    failed_count     r      0       codewords that failed
+0x0E    cycles_low       r      0       decode cycles of the last codeword,
+                                        bits [7:0]
+0x0F    cycles_high      r      0       same, bits [15:8]
+0x10    bist_fail_c      r      0       fail bits of C0 (bit 0) to C7 (bit 7)
+0x11    bist_fail_m      r      0       fail bits of M0 (bit 0) to M7 (bit 7)
+0x12    bist_fail_o      r      0       fail bits of O0 (bit 0) and O1 (bit 1)
+0x13    bist_cycles_low  r      0       cycles of the last BIST run, bits [7:0]
+0x14    bist_cycles_high r      0       same, bits [15:8]
+======= ================ ====== ======= ==========================================
 
 All other addresses reply with status 2.
 

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Hongshui-NBLDPC decoder: design specification
-==========================================
+=============================================
 
 The ``nbldpc`` block decodes the non-binary LDPC code of one head group of a
 tape drive controller and grades every codeword for read-after-write verify.

@@ -1,6 +1,6 @@
-=======================================
+========================================
 place-cnu2: first placement at two units
-=======================================
+========================================
 
 The first full flow at NUM_CNU = 2 ran synthesis, floorplan and placement
 (``make synth place`` with four threads, no scan yet). Synthesis gave 113,596

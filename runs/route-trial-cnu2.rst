@@ -1,6 +1,6 @@
-==============================================
+=============================================
 route-trial-cnu2: clock tree and global route
-==============================================
+=============================================
 
 The placed database of ``place-cnu2`` (no scan) went through the clock tree,
 the timing repair after it and global routing with the back-end scripts of

@@ -1,6 +1,6 @@
-==========================================
+=========================================
 synth-cnu4: first synthesis at four units
-==========================================
+=========================================
 
 The first synthesis of the full RTL ran with NUM_CNU = 4, the planned size,
 through the flow's synthesis step (``make synth``, slang front end, the slow
