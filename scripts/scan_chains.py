@@ -6,6 +6,7 @@ placement, repair and the stitch put on the way, to scan_out[i]. It fails if a c
 ends on another port, or if the lengths spread by more than 10% or a scan flop sits in no chain.
 """
 
+import os
 import re
 import sys
 
@@ -37,7 +38,7 @@ def next_stages(net, inverted):
             continue
         seen.add(net.getId())
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if CHAIN_NAME.match(bterm.getName()):
                 found.append(("port", bterm, inverted))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
@@ -84,8 +85,7 @@ def trace(block, index):
             raise ChainError(f"chain {index} leads from {where} to {len(stages)} scan inputs {names[:3]}")
         kind, obj, inverted = stages[0]
         if kind == "port":
-            match = CHAIN_NAME.match(obj.getName())
-            if match is None or int(match.group(1)) != index:
+            if int(CHAIN_NAME.match(obj.getName()).group(1)) != index:
                 raise ChainError(f"chain {index} ends on port {obj.getName()}")
             return flops, latches, inverted, clocks
         if kind == "latch":
@@ -109,13 +109,11 @@ def main():
         args = args[1:]
     if len(args) != 1:
         raise SystemExit("usage: scan_chains.py DATABASE")
+    if not os.path.isfile(args[0]):
+        print(f"scan chains: FAIL  no database {args[0]}")
+        sys.exit(1)
     database = odb.dbDatabase.create()
-    try:
-        loaded = odb.read_db(database, args[0])
-    except Exception as error:
-        loaded = None
-        print(error)
-    if loaded is None or database.getChip() is None:
+    if odb.read_db(database, args[0]) is None or database.getChip() is None:
         print(f"scan chains: FAIL  cannot read {args[0]}")
         sys.exit(1)
     block = database.getChip().getBlock()

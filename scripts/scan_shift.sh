@@ -45,10 +45,12 @@ script=""
 for library in $libraries; do
   script+="read_liberty -overwrite -ignore_miss_func $library; "
 done
-yosys -q -l "$work/cells.log" -p "$script write_verilog -noattr $work/cells.v" >/dev/null \
+yosys -q -l "$work/cells.log" -p "$script opt -purge; write_verilog -noattr $work/cells.v" >/dev/null \
   || fail "yosys could not model the cells, see $work/cells.log"
 
-verilator --binary --timing -j 4 -O1 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+# The shift itself takes seconds, so we spare the C++ compiler its optimizations.
+verilator --binary --timing --verilate-jobs 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   --top-module nbldpc_scan_tb -Mdir "$work/obj" -o scan_tb \
   tb/nbldpc_scan_tb.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv \
   "$work/netlist.v" "$work/cells.v" >"$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"

@@ -25,8 +25,9 @@ mkdir -p "$work" || fail "cannot make $work"
 start=$SECONDS
 
 # Icarus cannot read the RTL's unpacked array parameters, so Yosys elaborates it first. proc alone keeps
-# every register without an initial value and every X, and the assertions are left to the bench.
-yosys -q -l "$work/elaborate.log" -p "read_liberty -lib $macros; read_slang --top nbldpc $files; \
+# every register without an initial value and every X, and the assertions are left to the bench. We keep
+# the hierarchy because Icarus takes ten minutes to generate code for the flat module, and 20 s for this.
+yosys -q -l "$work/elaborate.log" -p "read_liberty -lib $macros; read_slang --top nbldpc --best-effort-hierarchy $files; \
   hierarchy -top nbldpc; proc; bwmuxmap; delete t:\$check; write_verilog -noattr $work/nbldpc_rtl.v" >/dev/null \
   || fail "yosys could not elaborate the RTL, see $work/elaborate.log"
 
@@ -35,7 +36,7 @@ iverilog -g2012 -o "$work/xcheck.vvp" -s nbldpc_xcheck_tb tb/nbldpc_xcheck_tb.sv
   || fail "iverilog failed, see $work/compile.log"
 
 timeout 1200 vvp -n "$work/xcheck.vvp" >"$work/sim.log" 2>&1
-grep -v "^VCD\|^xcheck:" "$work/sim.log" | head -n 12
+grep -v "^VCD\|^xcheck:\|\$finish called" "$work/sim.log" | head -n 12
 verdict=$(grep "^xcheck:" "$work/sim.log" | tail -n 1)
 [ -n "$verdict" ] || fail "simulation gave no verdict, see $work/sim.log"
 echo "$verdict ($((SECONDS - start)) s)"

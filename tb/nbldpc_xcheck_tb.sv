@@ -55,14 +55,17 @@ module nbldpc_xcheck_tb;
 
   logic [3:0] control;
   int         unknown_control;
-  int         unknown_data;
+  int         unknown_bm_data;
+  int         unknown_ring_data;
   int         cycles;
 
   assign control = {det_ready, bm_valid, bm_last, ring_out_valid};
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     unknown_control = 0;
-    unknown_data = 0;
+    unknown_bm_data = 0;
+    unknown_ring_data = 0;
     #(RESET_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -73,17 +76,17 @@ module nbldpc_xcheck_tb;
       if ($isunknown(control)) begin
         unknown_control++;
         if (unknown_control <= 10) begin
-          $display("%0t ns: det_ready %b, bm_valid %b, bm_last %b, ring_out_valid %b",
-                   $time, det_ready, bm_valid, bm_last, ring_out_valid);
+          $display("%t: det_ready %b, bm_valid %b, bm_last %b, ring_out_valid %b",
+                   $realtime, det_ready, bm_valid, bm_last, ring_out_valid);
         end
       end
-      if ($isunknown({bm_data, ring_out_data, scan_out})) begin
-        unknown_data++;
-      end
+      unknown_bm_data += $isunknown(bm_data);
+      unknown_ring_data += $isunknown(ring_out_data);
     end
 
-    if (unknown_data != 0) begin
-      $display("note: a data bus was unknown in %0d of %0d cycles", unknown_data, IDLE_CYCLES);
+    if (unknown_bm_data != 0 || unknown_ring_data != 0) begin
+      $display("note: bm_data unknown in %0d and ring_out_data in %0d of %0d cycles",
+               unknown_bm_data, unknown_ring_data, IDLE_CYCLES);
     end
     if (unknown_control == 0) begin
       $display("xcheck: PASS  one-bit outputs known in all %0d cycles after a %0d ns reset", IDLE_CYCLES, RESET_NS);
