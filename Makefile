@@ -51,7 +51,9 @@ early:
 	signoff run signoff/nbldpc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 floorplan-check:
-	openroad -python -exit scripts/check_floorplan.py -- $(RESULTS) flow/config.mk
+	@mkdir -p build/checks
+	set -o pipefail; openroad -python -exit scripts/check_floorplan.py -- $(RESULTS) flow/config.mk 2>&1 \
+	  | tee build/checks/floorplan-check.txt
 
 ci: test place early floorplan-check
 
@@ -60,3 +62,6 @@ clean:
 
 # Clock tree, routing, ECO, views and the full rebuild
 include mk/backend-targets.mk
+
+# Scan, four-state, SLVT, read latency and BIST checks
+include mk/checks.mk

@@ -14,8 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift: test_mode takes the synchronizers and clock gates out of the path, scan_en selects the chains.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Scan test: test_mode takes the reset synchronizers out of the path. scan_en is left free, so that
+# shift, capture and the enable's own changes are all timed at the shift clock.
+set_case_analysis 1 [get_ports test_mode]
 
 source constraints/nbldpc_environment.sdc
 

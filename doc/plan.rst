@@ -293,13 +293,17 @@ edge  register
 2     transport register at the CNU
 3     variable-node stage 1: match and add
 4     variable-node stage 2: rank
-5     variable-node stage 3: select and normalize
-6     multiplication by h(L, j)
+5     variable-node stage 3: select
+6     multiplication by h(L, j) and normalize
 7     list store
 ===== ===========================================================
 
 The address reaches the bank through the sequencer's address register and the
-wrapper's input register ahead of edge 0. An assertion checks the 7 cycles.
+wrapper's input register ahead of edge 0. The read-path testbench
+(``scripts/read_latency.sh``) measures the 7 cycles on 32 reads, two for each
+list of each CNU, and checks the stored lists. In every bench run an assertion
+in the bank buses checks the 3-cycle part from edge 0 to the transport
+register.
 
 Bank buses
 ----------

@@ -6,7 +6,8 @@ export PLATFORM = asap7
 
 # Sources and constraints
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SDC_FILE = constraints/nbldpc_func.sdc
+# The functional constraints with the scan enable left free (see the file)
+export SDC_FILE = constraints/nbldpc_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # SRAM macros (typical-only views, read at both corners)
@@ -31,15 +32,19 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export CORE_UTILIZATION = 56
-# Height over width, for an outline of 1.4:1
-export CORE_ASPECT_RATIO = 0.714
-export CORE_MARGIN = 2
+# Outline fixed from the frozen netlist: 56% of the core is its cell and macro area before the scan
+# swap, at 1.4:1. The margins of about 2 um hold the pins and the ring of the grid.
+export DIE_AREA = 0 0 314.906 225.987
+export CORE_AREA = 2.052 2.160 312.876 223.830
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FOOTPRINT_TCL = flow/pin_sides.tcl
 export PDN_TCL = flow/pdn.tcl
+# Scan: every plain flop but the synchronizers' becomes an SDFH flop after the floorplan, and the
+# chains are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_PDN_TCL = flow/check_supply.tcl
 
 # Routing layers: signals up to M7, M8 and M9 carry power only

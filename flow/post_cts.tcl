@@ -17,7 +17,31 @@ proc clock_port {master_name} {
   return $register_clock_port($master_name)
 }
 
-# Leaf buffers of the register tree
+# A macro must stay on its own clock, so each leaf is filed under the clock port at its tree's root.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Leaf buffers of the register tree, by clock
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set port [clock_port [[$inst getMaster] getName]]
@@ -29,10 +53,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set leaf [$driver getInst]
-  if {![dict exists $leaves [$leaf getName]]} {
+  if {![info exists seen([$leaf getName])]} {
+    set seen([$leaf getName]) 1
     set lib_cell [get_lib_cells -quiet */[[$leaf getMaster] getName]]
     if {[llength $lib_cell] > 0 && [get_property [lindex $lib_cell 0] is_buffer]} {
-      dict set leaves [$leaf getName] $leaf
+      dict lappend leaves [clock_root $net] $leaf
     }
   }
 }
@@ -40,9 +65,14 @@ if {[dict size $leaves] == 0} {
   utl::error FLW 942 "no leaf buffer found in the clock tree"
 }
 
+set macro_roots [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry macro_name port root_name
   dict lappend macro_ports $macro_name $port
+  if {[dict exists $macro_roots $macro_name] && [dict get $macro_roots $macro_name] ne $root_name} {
+    utl::error FLW 946 "$macro_name has clock pins on [dict get $macro_roots $macro_name] and $root_name"
+  }
+  dict set macro_roots $macro_name $root_name
 }
 
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -50,9 +80,13 @@ dict for {macro_name ports} $macro_ports {
   set macro [$block findInst $macro_name]
   lassign [[$macro findITerm [lindex $ports 0]] getAvgXY] ok pin_x pin_y
 
-  # Nearest leaf buffer
+  # Nearest leaf buffer of the macro's own clock
+  set root_name [dict get $macro_roots $macro_name]
+  if {![dict exists $leaves $root_name]} {
+    utl::error FLW 945 "no leaf buffer of clock $root_name for $macro_name"
+  }
   set best ""
-  foreach leaf [dict values $leaves] {
+  foreach leaf [dict get $leaves $root_name] {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -82,8 +116,8 @@ dict for {macro_name ports} $macro_ports {
   }
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 943 [format "%s: %s from %s, beside %s at %.1f um" $macro_name [join $ports ,] [$tap getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  utl::info FLW 943 [format "%s: %s on %s from %s, beside %s at %.1f um" $macro_name [join $ports ,] \
+    $root_name [$tap getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
 detailed_placement

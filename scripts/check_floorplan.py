@@ -85,19 +85,39 @@ def find_macros(block):
     return macros
 
 
+SCAN_FLOP = re.compile(r"^SDFHx(\d)_ASAP7_75t_(\w+)$")
+
+
+def netlist_area(master, database):
+    """Area of the cell that synthesis placed: a scan flop counts as the plain flop that it replaced."""
+    match = SCAN_FLOP.match(master.getName())
+    if match:
+        plain = database.findMaster(f"DFFHQNx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+        if plain is None:
+            raise SystemExit(f"FAIL  utilization: no plain twin of {master.getName()}")
+        master = plain
+    return master.getWidth() * master.getHeight()
+
+
 def check_utilization(block, settings):
+    """Utilization of the synthesised netlist, as the outline was sized from it, and after the scan swap."""
     core = block.getCoreArea()
-    core_area = microns(block, core.dx()) * microns(block, core.dy())
-    area = 0.0
+    dbu2 = block.getDbUnitsPerMicron() ** 2
+    core_area = core.dx() * core.dy() / dbu2
+    database = block.getDataBase()
+    before = after = 0.0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or is_standard_cell(inst):
             master = inst.getMaster()
-            area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = 100.0 * area / core_area
-    check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE
-          and settings.get("CORE_UTILIZATION") == f"{UTILIZATION_PCT:g}",
+            before += netlist_area(master, database) / dbu2
+            after += master.getWidth() * master.getHeight() / dbu2
+    utilization = 100.0 * before / core_area
+    fixed = bool(settings.get("CORE_AREA")) and bool(settings.get("DIE_AREA")) \
+        and "CORE_UTILIZATION" not in settings
+    check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE and fixed,
           f"{utilization:.1f}% of a {microns(block, core.dx()):.1f} x {microns(block, core.dy()):.1f} um core "
-          f"(target {UTILIZATION_PCT:g}%, CORE_UTILIZATION {settings.get('CORE_UTILIZATION')})")
+          f"before the scan swap, {100.0 * after / core_area:.1f}% after it (target {UTILIZATION_PCT:g}%, "
+          f"outline {'fixed by DIE_AREA and CORE_AREA' if fixed else 'not fixed in the settings'})")
     aspect = core.dx() / core.dy()
     check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"width over height {aspect:.3f}, target {ASPECT}")
 

@@ -1409,6 +1409,9 @@ module nbldpc_tb;
     logic [7:0] expected_m;
     logic [7:0] expected_o;
     logic [7:0] status;
+    logic [7:0] fail_c;
+    logic [7:0] fail_m;
+    logic [7:0] fail_o;
     int bist_cycles;
     longint accept_cycle;
     load_case("clean", index);
@@ -1504,6 +1507,12 @@ module nbldpc_tb;
                      bist_cycles));
     end
     bist_expected = 0;
+
+    // Fail bits as read, ahead of the check
+    ring_read(REG_BIST_FAIL_C, fail_c);
+    ring_read(REG_BIST_FAIL_M, fail_m);
+    ring_read(REG_BIST_FAIL_O, fail_o);
+    $display("BIST fail bits C %02h M %02h O %02h", fail_c, fail_m, fail_o);
     expect_register(REG_BIST_FAIL_C, 8'hFF, expected_c, "channel bank fail bits");
     expect_register(REG_BIST_FAIL_M, 8'hFF, expected_m, "message bank fail bits");
     expect_register(REG_BIST_FAIL_O, 8'h03, expected_o, "output slot fail bits");
