@@ -489,10 +489,25 @@ Test
 ====
 
 Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of lengths within
-10% of each other, stitched by floorplan region. Flops are swapped to SDFH
-cells by a script on the database, since the flow's scan replacement does not
-work on ASAP7. The reset synchronizers are left out of the chains, and no chain
-ends on a synchronizer's first stage.
+10% of each other, stitched by floorplan region. In the RTL the scan outputs
+are tied low and ``scan_en`` is unread. After the floorplan, a script on the
+database (``flow/scan_swap.tcl``) swaps every plain flop for the SDFH flop of
+the same drive and flavour, because the flow's scan replacement does not work
+on ASAP7. After global placement ``flow/scan_stitch.tcl`` cuts the core into
+16 tiles and links each tile's flops in a serpentine. SDFH has only QN, so a
+chain inverts at every flop, and the shift simulation expects that.
+
+The 12 synchronizer flops (the four reset synchronizers and the request and
+acknowledge synchronizers) keep their plain flops and stay out of the chains,
+so no chain runs through a crossing or ends on a first stage. The ring_clk
+flops lead the chain of their tile and pass to the clk flops through one
+lockup latch (DLLx1, open while ring_clk is low).
+
+In the scan mode the tester drives both clocks in phase at 100 MHz and holds
+``test_mode`` high, which takes the reset synchronizers out of the path so
+that the reset pins act directly. ``scan_en`` selects shift or capture. The
+scan mode's constraints time shift, capture and the enable at that period,
+and the flow repairs hold between the two clocks to serve capture.
 
 Sizing
 ======

@@ -4,6 +4,10 @@
 ECO_RESULTS = $(WORK)/results/asap7/nbldpc/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 VIEWS = build/views
+# The views and checks read the base run's final database, or the ECO's with FINAL_VARIANT=eco.
+FINAL_VARIANT ?= base
+FINAL_RESULTS = $(WORK)/results/asap7/nbldpc/$(FINAL_VARIANT)
+VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
 .PHONY: cts route final eco views signoff
 
@@ -23,14 +27,15 @@ eco:
 
 # One session a corner for the timing models
 views:
-	$(ECO_ORFS) CORNERS=slow FINAL_VARIANT=eco VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
+	$(VIEWS_ORFS) CORNERS=slow FINAL_VARIANT=$(FINAL_VARIANT) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
 	  RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
-	$(ECO_ORFS) CORNERS=fast FINAL_VARIANT=eco VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
+	$(VIEWS_ORFS) CORNERS=fast FINAL_VARIANT=$(FINAL_VARIANT) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_FIRST_CORNER=slow \
 	  RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/nbldpc.gds
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/nbldpc.sdc
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/nbldpc.gds
+	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS)/nbldpc.sdc
 
-# Full rebuild from a clean tree, then sign-off
+# Full rebuild from a clean tree, then sign-off and the project checks
 signoff: clean
-	$(MAKE) synth floorplan place cts route final eco views
-	signoff run signoff/nbldpc.toml --out build/signoff/full
+	$(MAKE) synth floorplan place cts route final views
+	signoff run signoff/nbldpc.toml -j 8 --out build/signoff/full
+	$(MAKE) checks

@@ -3,7 +3,7 @@
 
 SHELL = /bin/bash
 CHECKS = build/checks
-FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: checks scan-chains scan-shift xcheck slvt read-latency bist-check
 

@@ -7,6 +7,11 @@ synth = "build/flow/results/asap7/nbldpc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/nbldpc/base/6_final.odb"
 gds = "build/flow/results/asap7/nbldpc/base/6_final.gds"
 
+# Outline fixed from the frozen netlist: die 314.906 x 225.987 um (71,165 um2), core 310.824 x 221.670 um
+[[goal]]
+figure = "core_area_um2"
+max = 68901
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nbldpc_func.sdc"]

@@ -599,7 +599,9 @@ module nbldpc_tb;
     if (!exempt && bm_valid && out_beat < 0 && !frame_valid_cycle.exists(int'(bm_data[62:48]))) begin
       frame_valid_cycle[int'(bm_data[62:48])] = cycle;
     end
-    if (!core_in_reset && bm_valid && bm_ready) begin
+    // A beat in the two edges after the pin falls may come from a core that starts in any state, and the
+    // reset that follows clears the epoch, so it is not judged.
+    if (!exempt && bm_valid && bm_ready) begin
       take_beat();
     end
     bm_pending = !exempt && bm_valid && !bm_ready;

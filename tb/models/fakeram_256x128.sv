@@ -44,10 +44,12 @@ module fakeram_256x128 (
           "O": target = {"u_output_slot_", name.substr(1, 1), macro};
           default: $fatal(1, "+fault: no macro is named '%s'", name);
         endcase
-        // Some simulators add the name of a block scope after the instance
-        for (int j = 0; j + target.len() < path.len(); j++) begin
-          if (path.substr(j, j + target.len()) == {".", target}
-              && (j + target.len() + 1 == path.len() || path[j + target.len() + 1] == ".")) begin
+        // Some simulators add the name of a block scope after the instance, and a flattened netlist
+        // joins the hierarchy into one escaped name (u_u_channel_bank_2.u_sram).
+        for (int j = 0; j + target.len() <= path.len(); j++) begin
+          if (path.substr(j, j + target.len() - 1) == target
+              && (j == 0 || path[j - 1] inside {".", "\\", "_"})
+              && (j + target.len() == path.len() || path[j + target.len()] inside {".", " "})) begin
             found = 1'b1;
           end
         end
