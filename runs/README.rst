@@ -15,6 +15,18 @@ synth-cnu4      4           synthesis   n/a      n/a      n/a       n/a      n/a
 synth-cnu2      2           synthesis   n/a      n/a      n/a       n/a      n/a    38,182
 place-cnu2      2           placement   +0.016   0        -0.015    0        n/a    38,508
 route-trial     2           global rt.  +0.0005  0        +0.009    0        n/a    39,558
+full-cnu2       2           placement   0        0        -0.011    n/a      n/a    39,855
+full-cnu2       2           global rt.  +0.0036  0        met       0        n/a    40,733
+full-cnu2       2           route pass  n/a      n/a      n/a       n/a      44,091 n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 Areas include the 23,034 um2 of the 18 macros.
+
+RTL freeze
+==========
+
+The RTL was frozen for the first full pass at commit 64f3473, whose RTL last
+changed in 6d6c5c6 (``bm_last`` reset). The outline in ``flow/config.mk`` is
+fixed from that netlist: die 314.906 x 225.987 um (71,165 um2), core
+310.824 x 221.670 um at 56.0% before the scan swap. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

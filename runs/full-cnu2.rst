@@ -1,12 +1,12 @@
-=====================================================
-full-cnu2: scan, clock tree, routing and whole sign-off
-=====================================================
+=======================================
+full-cnu2: scan, clock tree and routing
+=======================================
 
-The frozen RTL (NUM_CNU = 2) went from synthesis to GDS with the committed
+The frozen RTL (NUM_CNU = 2) went from synthesis towards GDS with the committed
 flow on eight threads: scan swap after the floorplan, chain stitch after
 global placement, the project's clock tree and repair, global and detailed
-routing on M2 to M7, fill and GDS. The whole ``signoff run`` then judged the
-routed block in every mode at the slow and fast corners. Macro timing rests on
+routing on M2 to M7. Detailed routing did not converge within the session,
+so the whole ``signoff run`` of a routed block is still to come. Macro timing rests on
 the typical-only SRAM views, so every macro figure is an estimate.
 
 Scan and placement
@@ -27,6 +27,8 @@ of the fixed core before the swap and 58.0% after it, and 13.8% SLVT cells.
 
 Clock tree
 ==========
+
+.. image:: full-cnu2-cts.png
 
 The first tree was stopped after its repair, because the script that hangs
 each macro on the register tree had picked the nearest leaf buffer of either
@@ -58,3 +60,56 @@ runtime                          9 min                     34 min
 
 The clk skew is set by the macros: message bank 4's clock pin arrives at
 526 ps against 367 ps at the flops that take its read data.
+
+Detailed routing
+================
+
+The first detailed route of this build (64 iterations allowed) ended its
+first pass after 49 minutes on eight threads, with a peak of 40.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 44091.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   2615      0    534      0    153      0      3      0      6      0      0
+    Metal Spacing      342   1082      0   2213      0    118      0     11      0     21      0      2
+    Recheck             41   7884      0   5057      0   1062      0    134      0     37      0      4
+    Short                0   4069    134    880     20    152     11     86     11     87      3      6
+    eolKeepOut           0  14325      0   1761      0    658      0     24      0     21      0      0
+
+Two thirds of the violations are on M2, and the picture after the tree shows
+why: global placement packs the band between the macro rows and the channels
+between the north macros, while the south channels stay nearly empty. At that
+rate the route would not have converged within the session, so it was stopped
+in its second pass and started again with ``DETAILED_ROUTE_END_ITERATION=1``
+on the command line, to reach a GDS however dirty. The committed settings keep
+the flow's 64 iterations. The next runs should spread the band (a lower
+placement density there, or padding on the scan flops) and reserve part of M2
+in global routing, and be judged at global route by the M2 use before any
+detailed route is started.
+
+Preview of the logic checks
+===========================
+
+To find configuration faults before the routed database existed, the logic and
+constraint checks ran on the globally routed database (``--only`` with the
+final database replaced, so not a sign-off run)::
+
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  macros       11 of 11 items passed, 190 s
+    PASS  crossings    12 of 12 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 282 s
+    FAIL  gatesim      10 of 22 items passed, 954 s
+    FAIL  rtl          5 of 6 items passed, 1445 s
+            fail registers: 491 of 21578 registers' next states differ from the RTL: gen_cnu[0].u_cnu.u_vn_front.match_cost[1][0], ...
+
+Gate-level simulation failed on two bench faults, both fixed: the bench judged
+an output beat that a core from a random start may show before its reset acts,
+and the macro models did not find a planted fault's instance in the flattened
+netlist. After the fixes gatesim passed 22 of 22. The ``rtl`` failure stands
+open: 442 registers of the variable-node front end (``match_cost``,
+``select_cost``, ``rank_x_ahead`` and others, all in multi-dimensional arrays)
+differ from the RTL by name-matched next state, and 443 names are found on
+one side only. The synthesised netlist equals the final one (``equiv``) and
+passes every bench run at gate level, so a naming mismatch of those arrays is
+suspected but not shown. The grid failure there (8,676 supply pins of late
+repair buffers) is cleared by the final stage's global connect.
