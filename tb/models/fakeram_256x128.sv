@@ -48,8 +48,9 @@ module fakeram_256x128 (
         // joins the hierarchy into one escaped name (u_u_channel_bank_2.u_sram).
         for (int j = 0; j + target.len() <= path.len(); j++) begin
           if (path.substr(j, j + target.len() - 1) == target
-              && (j == 0 || path[j - 1] inside {".", "\\", "_"})
-              && (j + target.len() == path.len() || path[j + target.len()] inside {".", " "})) begin
+              && (j == 0 || path[j - 1] == "." || path[j - 1] == "\\" || path[j - 1] == "_")
+              && (j + target.len() == path.len() || path[j + target.len()] == "."
+                  || path[j + target.len()] == " ")) begin
             found = 1'b1;
           end
         end
