@@ -18,6 +18,7 @@ route-trial     2           global rt.  +0.0005  0        +0.009    0        n/a
 full-cnu2       2           placement   0        0        -0.011    n/a      n/a    39,855
 full-cnu2       2           global rt.  +0.0036  0        met       0        n/a    40,733
 full-cnu2       2           route pass  n/a      n/a      n/a       n/a      44,091 n/a
+full-cnu2       2           2 passes    -0.041   -0.072   -0.005    n/a      6,185  n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 Areas include the 23,034 um2 of the 18 macros.

@@ -113,3 +113,22 @@ one side only. The synthesised netlist equals the final one (``equiv``) and
 passes every bench run at gate level, so a naming mismatch of those arrays is
 suspected but not shown. The grid failure there (8,676 supply pins of late
 repair buffers) is cleared by the final stage's global connect.
+
+Second route and final report
+=============================
+
+The run with ``DETAILED_ROUTE_END_ITERATION=1`` made two passes (55 minutes
+for the second, peak 42.3 GB) and left 6,185 violations, still mostly M2
+end-of-line keep-outs (2,274) and M3 spacing (888). The final report on the
+extracted parasitics of that dirty route, read once for each corner
+(``6_timing.rpt``)::
+
+    worst slack max -40.6
+    tns max -71.6
+    worst slack min -4.5
+    cells L     31444   26.7%
+    cells R     70291   59.8%
+    cells SL    15816   13.5%
+
+The clk setup skew was 164 ps. The GDS merge was stopped at the end of the
+session, so no GDS, views or sign-off run came from this route.
