@@ -15,3 +15,10 @@ set_false_path -setup -from [get_ports scan_en]
 # repairs hold between the clocks as well; the functional mode does not check it (see its reason).
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# In the scan mode test_mode takes the reset synchronizers out of the path, so the reset pins are data
+# into the synchronous resets and their hold is checked there. The flow repairs that hold against clk,
+# as the scan mode times both pins. The delay is set for hold only: a clocked maximum would add the
+# clk latency to the functional mode's 500 ps bound on the reset wire, which sign-off checks in that mode.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ring_rst_n}]

@@ -24,8 +24,9 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Every core-side port, 45% of the shift period
-set core_inputs [get_ports {rst_n det_valid det_list[*] det_first det_last bm_ready test_mode scan_en scan_in[*]}]
+# Every core-side port, 45% of the shift period. In this mode ring_rst_n also resets the handshake's
+# clk-side flops directly, and the clk tree is the deeper one, so that pin is timed against clk.
+set core_inputs [get_ports {rst_n ring_rst_n det_valid det_list[*] det_first det_last bm_ready test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max 4500 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set core_outputs [get_ports {det_ready bm_valid bm_data[*] bm_last scan_out[*]}]
@@ -33,7 +34,7 @@ set_output_delay {*}$core_clock -max 4500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Ring side, the same share of the period
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4500 [get_ports {ring_out_valid ring_out_data[*]}]

@@ -52,7 +52,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The standard cells take about 37% of the core outside the macros (16,900 of 45,900 um2 after the
+# scan swap). At a density of 0.60 the placer packed them into the band and the north channels and
+# left the south channels empty, and the first detailed route met 44,091 violations, two thirds on M2
+# (run full-cnu2). At 0.45 they spread over about 80% of the free area.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -1,12 +1,17 @@
-# Timing ECO on the routed block: repair on extracted parasitics, delay cells on any hold endpoint that
-# repair leaves, then an incremental route of the touched nets only
+# Timing ECO on the routed block: port buffers, slew repair and timing repair on extracted parasitics,
+# delay cells on any hold endpoint that repair leaves, then an incremental route of the touched nets only
 #
 # Reads the final database of the base run and writes 6_1_fill.odb and .sdc of this variant, from
 # which the flow's final report and GDS steps run as usual.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../$::env(ECO_SOURCE_VARIANT)/6_final.odb ../$::env(ECO_SOURCE_VARIANT)/6_final.sdc
-set_propagated_clock [all_clocks]
+# The constraints are read from the project, not from the database, so that the ECO repairs against
+# the committed flow constraints even where they changed after the tree.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/6_eco.rpt
 
@@ -27,9 +32,126 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set dbu [$block getDbUnitsPerMicron]
+
+# Port registers on a leaf near the mean arrival
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds every register on
+# a port path within 50 ps of that mean. A port register further off than 35 ps at the slow corner moves
+# to the leaf net within 30 um whose sinks arrive nearest the mean.
+proc leaf_arrival {net} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
+}
+
+set port_clock_pins [dict create]
+foreach pin [concat [get_fanout -from [get_ports {det_* bm_ready ring_in_*}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {det_ready bm_valid bm_data[*] bm_last ring_out_*}] -startpoints_only -flat]] {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
+  }
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      dict set leaf_nets [$net getName] $net
+    }
+  }
+}
+set moved_clock_nets {}
+foreach clock_name {clk ring_clk} {
+  set sum 0.0
+  set count 0
+  set clock_leaves {}
+  dict for {name net} $leaf_nets {
+    if {[string match *_$clock_name $name] && !($clock_name eq "clk" && [string match *_ring_clk $name])} {
+      lappend clock_leaves $net
+      foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set mean [expr {$sum / $count}]
+  utl::info FLW 953 [format "%s: mean arrival %.1f ps over %d sinks of %d leaves" $clock_name $mean $count [llength $clock_leaves]]
+  dict for {name clock_pin} $port_clock_pins {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old_net [$iterm getNet]
+    if {[lsearch -exact $clock_leaves $old_net] < 0} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {abs($arrival - $mean) <= 35.0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach net $clock_leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $dbu} {
+        continue
+      }
+      set leaf_arrival [leaf_arrival $net]
+      if {$leaf_arrival ne "" && ($best eq "" || abs($leaf_arrival - $mean) < abs($best_arrival - $mean))} {
+        set best $net
+        set best_arrival $leaf_arrival
+      }
+    }
+    if {$best ne "" && $best ne $old_net && abs($best_arrival - $mean) < abs($arrival - $mean)} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved_clock_nets $old_net $best
+      utl::info FLW 954 [format "%s: %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
+        [expr {$arrival - $mean}] [$old_net getName] [$best getName] [expr {$best_arrival - $mean}]]
+    } else {
+      utl::warn FLW 955 [format "%s: %.1f ps from the mean, no nearer leaf within 30 um" $name [expr {$arrival - $mean}]]
+    }
+  }
+}
+
+# Port buffers
+# Ports that had no load before the scan stitch got no buffer from the flow, so each input that meets
+# logic directly gets one here, beside its pin.
+set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk ring_clk}} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lassign [$bterm getFirstPinLocation] ok x y
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_$name -net_name eco_port_net_$name
+    utl::info FLW 952 "port buffer on [$bterm getName]"
+  }
+}
+
+# Slew and capacitance, with the flow's margins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
 # Setup and hold repair
-set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -37,23 +159,23 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # in front of it, one at a time, up to three.
 set delay_cell [lindex [get_lib_cells */$::env(HOLD_BUF_CELL)] 0]
 set margin $::env(HOLD_SLACK_MARGIN)
-set dbu [$block getDbUnitsPerMicron]
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max $margin] {
-    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-    if {$iterm ne "" && $iterm ne "NULL"} {
-      lappend endpoints $iterm
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "" && $iterm ne "NULL"} {
+      dict set endpoints [get_full_name $pin] [list $pin $iterm]
     }
   }
-  if {[llength $endpoints] == 0} {
+  if {[dict size $endpoints] == 0} {
     break
   }
-  foreach iterm [lsort -unique $endpoints] {
+  dict for {name endpoint} $endpoints {
+    lassign $endpoint pin iterm
     lassign [$iterm getAvgXY] ok x y
     incr added
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$iterm getName]] \
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
   }
@@ -89,6 +211,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $moved_clock_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -9,10 +9,14 @@ FINAL_VARIANT ?= base
 FINAL_RESULTS = $(WORK)/results/asap7/nbldpc/$(FINAL_VARIANT)
 VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
-.PHONY: cts route final eco views signoff
+.PHONY: cts global-route route final eco views signoff
 
 cts:
 	$(ORFS) cts
+
+# Global route alone, to judge congestion and timing before detailed routing
+global-route:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -24,6 +28,7 @@ final:
 eco:
 	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ECO_ORFS) do-6_report do-gds
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
 # One session a corner for the timing models
 views:

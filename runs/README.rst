@@ -19,7 +19,12 @@ full-cnu2       2           placement   0        0        -0.011    n/a      n/a
 full-cnu2       2           global rt.  +0.0036  0        met       0        n/a    40,733
 full-cnu2       2           route pass  n/a      n/a      n/a       n/a      44,091 n/a
 full-cnu2       2           2 passes    -0.041   -0.072   -0.005    n/a      6,185  n/a
+full-cnu2       2           sign-off    -0.041   -0.072   -0.344    n/a      103    40,734
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
+
+In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
+the deck's markers beyond a stock block's classes. The router's own rules
+gave 5,351 markers in that run.
 
 Areas include the 23,034 um2 of the 18 macros.
 

@@ -130,5 +130,53 @@ extracted parasitics of that dirty route, read once for each corner
     cells R     70291   59.8%
     cells SL    15816   13.5%
 
-The clk setup skew was 164 ps. The GDS merge was stopped at the end of the
-session, so no GDS, views or sign-off run came from this route.
+The clk setup skew was 164 ps. The GDS merge finished after the session's
+last report was written.
+
+Whole sign-off run
+==================
+
+The final database and GDS of this route were kept as the ``route2`` results
+folder, and the whole ``signoff run`` read them in every mode at every corner
+(``signoff run signoff/nbldpc.toml -D variant=route2 --record -j 6``, 99
+minutes). It wrote ``runs/signoff.csv``. The verdict::
+
+    SIGNOFF FAIL nbldpc (not signed off): 19 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical; open: goals
+
+The layout checks fail on the unfinished route, as expected: 5,351 markers
+of the router's own rules (2,274 M2 end-of-line keep-outs and 886 M3
+spacings lead), 473 shorts between nets in ``routing``, 103 deck markers in
+classes that a stock block doesn't break, and 279 shorts in the ``lvs``
+trace. The rest::
+
+    FAIL  ir           drop/VDD: 3.1403 % (at most 3), 22 mV at u_output_slot_0.u_regfile (298.696, 130.944)
+    FAIL  slack        setup/func/SS: -0.040578 ns (at least 0), gen_cnu[1].u_cnu.posterior_select[6]$_SDFF_PP0_/QN to gen_cnu[1].u_cnu.u_posterior.u_list[92]$_DFFE_PP_/D; 6 of 40893 endpoints miss
+                       hold/func/SS: -0.005338 ns (at least 0), scan_in[0] to gen_cnu[0].u_cnu.u_list_store.u_list[1][218]$_DFFE_PP_/SI; 2 of 40883 endpoints miss
+                       hold/scan/SS: -0.34401 ns (at least 0), ring_rst_n to u_control.u_ring_reset_core.u_sync.first$_DFF_P_/D; 7 of 60091 endpoints miss
+    FAIL  clocks       port_skew/func/SS/clk: 0.078643 ns (at most 0.05), u_bank_buses.message_wdata[101]$_DFF_P_/CLK at 0.4541, mean 0.3754; 2 of 262 port registers over
+    FAIL  electrical   slew/func/SS: 305 pins over; worst _138303_/A2 0.3981 ns (at most 0.32)
+                       port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[4]
+    FAIL  rtl          registers: 1224 of 20678 registers' next states differ from the RTL
+                       macros: 1938 of 2516 macro inputs differ from the RTL
+
+Each miss has a cause and a change:
+
+- In the scan mode ``test_mode`` takes the reset synchronizers out of the
+  path, so ``ring_rst_n`` reaches clk flops directly, and the scan constraints
+  timed it against ring_clk, whose tree is 270 ps shallower. The scan mode now
+  times it against clk, and the flow constraints give both reset pins a hold
+  check against clk, which the flow did not see before.
+- The three scan inputs had no load when the flow buffered the ports, because
+  the chains are stitched after that. The ECO buffers every input that meets
+  logic directly.
+- Slew: the repair now keeps 20% below the Liberty limits (``SLEW_MARGIN``,
+  ``CAP_MARGIN``), and the ECO repeats it on the extracted parasitics.
+- IR drop: the register files draw 2 mW (an estimate) through the M5 straps
+  that happen to cross them. Straps over the register files at a finer pitch
+  belong in the next floorplan; this pass keeps its grid.
+- The two port registers off the mean sit on late leaves of the clk tree.
+  The ECO moves a port register more than 35 ps off the mean to a leaf within
+  30 um that is nearer it.
+- The ``rtl`` check now also finds 1,938 macro inputs that differ, more than
+  the preview on the globally routed database. Its cause is not yet found.
+

@@ -2,10 +2,14 @@ include = "signoff/nbldpc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder: base by default, eco after a timing ECO (signoff run ... -D variant=eco)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/nbldpc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nbldpc/base/6_final.odb"
-gds = "build/flow/results/asap7/nbldpc/base/6_final.gds"
+synth = "build/flow/results/asap7/nbldpc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/nbldpc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/nbldpc/$variant/6_final.gds"
 
 # Outline fixed from the frozen netlist: die 314.906 x 225.987 um (71,165 um2), core 310.824 x 221.670 um
 [[goal]]
