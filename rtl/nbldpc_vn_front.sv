@@ -129,8 +129,8 @@ module nbldpc_vn_front (
   logic                  match_valid;
   tag_t                  match_tag;
   logic [CANDIDATES-1:0] match_live;
-  logic [7:0]            match_cost [CANDIDATES];
-  logic [5:0]            match_symbol [CANDIDATES];
+  logic [CANDIDATES-1:0][7:0] match_cost;
+  logic [CANDIDATES-1:0][5:0] match_symbol;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -199,12 +199,12 @@ module nbldpc_vn_front (
   logic                  rank_valid;
   tag_t                  rank_tag;
   logic [CANDIDATES-1:0] rank_live;
-  logic [3:0]            rank_x_ahead [CANDIDATES];
-  logic [3:0]            rank_y_ahead [CANDIDATES];
+  logic [CANDIDATES-1:0][3:0] rank_x_ahead;
+  logic [CANDIDATES-1:0][3:0] rank_y_ahead;
   logic [4:0]            rank_last;
   logic [ENTRIES-1:0]    rank_filled;
-  logic [7:0]            rank_cost [CANDIDATES];
-  logic [5:0]            rank_symbol [CANDIDATES];
+  logic [CANDIDATES-1:0][7:0] rank_cost;
+  logic [CANDIDATES-1:0][5:0] rank_symbol;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -260,8 +260,8 @@ module nbldpc_vn_front (
 
   logic       select_valid;
   tag_t       select_tag;
-  logic [5:0] select_symbol [ENTRIES];
-  logic [7:0] select_cost [ENTRIES];
+  logic [ENTRIES-1:0][5:0] select_symbol;
+  logic [ENTRIES-1:0][7:0] select_cost;
 
   always_ff @(posedge clk) begin
     if (reset) begin

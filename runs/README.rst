@@ -20,11 +20,16 @@ full-cnu2       2           global rt.  +0.0036  0        met       0        n/a
 full-cnu2       2           route pass  n/a      n/a      n/a       n/a      44,091 n/a
 full-cnu2       2           2 passes    -0.041   -0.072   -0.005    n/a      6,185  n/a
 full-cnu2       2           sign-off    -0.041   -0.072   -0.344    n/a      103    40,734
+spread-cnu2     2           global rt.  +0.0112  0        met       0        n/a    n/a
+spread-cnu2     2           route       +0.0045  0        +0.0006   n/a      0      n/a
+spread-cnu2     2           checks      +0.0045  0        -0.053    n/a      0      40,818
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
 the deck's markers beyond a stock block's classes. The router's own rules
-gave 5,351 markers in that run.
+gave 5,351 markers in that run. The ``route`` row of ``spread-cnu2`` is the
+flow's final report, and its ``checks`` row the sign-off layout and timing
+checks run alone on that database, the hold figure again the scan mode's.
 
 Areas include the 23,034 um2 of the 18 macros.
 
@@ -36,3 +41,14 @@ changed in 6d6c5c6 (``bm_last`` reset). The outline in ``flow/config.mk`` is
 fixed from that netlist: die 314.906 x 225.987 um (71,165 um2), core
 310.824 x 221.670 um at 56.0% before the scan swap. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+One change has been made since the freeze. The ``rtl`` check of the whole
+sign-off run of ``full-cnu2`` paired registers of the variable-node front end
+by name, but synthesis had widened its eight unpacked arrays into rows of
+four words, so one name meant another bit on each side (``match_cost[1][0]``
+holds element 4 in the netlist). With the names remapped, all 1,192 next
+states of the unit were proved equal by ABC on a rerun of the synthesis
+steps. The arrays are now declared packed, which gives both sides the same
+flop names and was proved equal to the old RTL register by register. The
+testbench (15 of 15), coverage and mutants pass on it. Runs up to
+``spread-cnu2`` used the RTL before this change.

@@ -1,6 +1,7 @@
 include = "signoff/nbldpc.limits.toml"
 design = "design.json"
-patience = 4
+# The rtl proof ran at lower effort in a loaded whole run (1,938 macro inputs undecided, none when run alone).
+patience = 8
 
 # The flow's results folder: base by default, eco after a timing ECO (signoff run ... -D variant=eco)
 [vars]
