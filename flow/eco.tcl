@@ -233,11 +233,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 950 "$added delay cells placed by hand after hold repair"
 
-# Legalize the new and resized cells only
+# Legalize the new, resized and moved cells only (a moved clock leaf is off the site grid until then)
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]] \
     && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst

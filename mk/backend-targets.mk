@@ -25,10 +25,12 @@ final:
 	$(ORFS) finish
 
 # The ECO reads the base run's final database and leaves its own, with report and GDS, in the eco variant.
-# Its detailed route runs alone on four threads: the routed block alone takes most of the memory.
+# Its detailed route runs alone on a pinned eight threads: the router's first pass covers the whole die
+# (about 40 GB, as in the flow's own detailed route), so nothing else may run beside it.
+ECO_ROUTE_CORES = 8
 eco:
 	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(ECO_ORFS) NUM_CORES=4 RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
