@@ -9,7 +9,7 @@ FINAL_VARIANT ?= base
 FINAL_RESULTS = $(WORK)/results/asap7/nbldpc/$(FINAL_VARIANT)
 VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
-.PHONY: cts global-route route final eco views views-check views-check-selftest macro-placement signoff worst-paths
+.PHONY: cts global-route route final eco eco-repair eco-route views views-check views-check-selftest macro-placement signoff worst-paths
 
 cts:
 	$(ORFS) cts
@@ -28,8 +28,15 @@ final:
 # Its detailed route runs alone on a pinned eight threads: the router's first pass covers the whole die
 # (about 40 GB, as in the flow's own detailed route), so nothing else may run beside it.
 ECO_ROUTE_CORES = 8
+# eco-route restarts from the repaired database when only the route session changed.
 eco:
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-route
+
+eco-repair:
 	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+eco-route:
 	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
