@@ -111,11 +111,13 @@ macro-placement:
 	$(VIEWS_ORFS) FINAL_VARIANT=$(FINAL_VARIANT) MACRO_PLACEMENT_CSV=$(abspath doc/macro_placement.csv) \
 	  RUN_SCRIPT=scripts/write_macro_placement.tcl RUN_LOG_NAME_STEM=7_macro_placement run
 
-# Full rebuild from a clean tree, then sign-off and the project checks
+# Full rebuild from a clean tree through the timing ECO, then the views, sign-off and the project
+# checks, all on the ECO's database
 signoff: clean
-	$(MAKE) synth floorplan place cts route final views
-	signoff run signoff/nbldpc.toml -j 8 --out build/signoff/full
-	$(MAKE) checks
+	$(MAKE) synth floorplan place cts route final eco
+	$(MAKE) views FINAL_VARIANT=eco
+	signoff run signoff/nbldpc.toml -D variant=eco -j 8 --out build/signoff/full
+	$(MAKE) checks FINAL_VARIANT=eco
 
 # Worst five setup paths of func and mbist at SS and hold paths of every mode at FF, one OpenROAD session
 # a mode and corner, since delays mix with several corners loaded. WORST_PATHS_SIGNOFF names a sign-off
