@@ -54,8 +54,8 @@ Each ring port keeps 5.5 ns of the 10 ns period inside its block and leaves
 4.5 ns outside, so the budgets alone do not show that a direct wire from one
 block to the other fits. The top times that wire with the timing models of
 both instances. In the load check's small top, which has no wire between the
-instances, the views of run ``grid-cnu2`` gave 9.6 ns of setup slack on it
-at the slow corner.
+instances, the views of run ``eco-cnu2`` gave 9.57 ns of setup slack on it
+at the slow corner (9.6 ns in run ``grid-cnu2``).
 
 Clocks and resets
 =================
@@ -86,14 +86,22 @@ high, which takes the synchronizers out of the reset path. ``test_mode`` and
 
 Each instance has its own clock tree. The timing models carry its insertion
 delay as the minimum and maximum clock tree path of ``clk`` and
-``ring_clk``, so the top balances its own tree against those figures.
+``ring_clk``, so the top balances its own tree against those figures. In
+the views of run ``eco-cnu2`` they are, for the rising edge:
+
+=============== ================== ==================
+clock           slow corner (ps)   fast corner (ps)
+=============== ================== ==================
+``clk``         333.6 to 441.7     211.3 to 295.3
+``ring_clk``    73.4 to 84.0       47.8 to 55.7
+=============== ================== ==================
 
 Supplies and IR drop
 ====================
 
 ``VDD`` and ``VSS`` are straps 1.6 um wide on M9 that run the full height of
 the block, one of each net every 21.6 um, and reach the north and south edges.
-In the views of runs ``spread-cnu2`` and ``grid-cnu2`` the first ``VSS`` strap starts at
+In the views of runs ``spread-cnu2``, ``grid-cnu2`` and ``eco-cnu2`` the first ``VSS`` strap starts at
 x = 5.252 um and the first ``VDD`` strap at x = 8.452 um. The M8 straps below
 them run east to west at the same pitch and are pins of the abstract too. The
 top connects on M9, either by continuing the straps across the north and
@@ -308,7 +316,7 @@ one view at a time in a linked copy of the folder (the cases
 ``tests/cases/views_*_*.sh``) and requires the check to fail on each, with
 the failure that the case names.
 
-On the views of runs ``spread-cnu2`` and ``grid-cnu2`` every stage passed.
+On the views of runs ``spread-cnu2``, ``grid-cnu2`` and ``eco-cnu2`` every stage passed.
 On ``spread-cnu2`` the ``func`` session had first failed on 1,547 drivers without parasitics, all of them outputs of
 the clock tree's dummy loads, and the count now leaves out a driver that has
 no net. Of the self-test's cases, ``views_netlist_misspelt_port`` stays a
