@@ -10,13 +10,26 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair, after the tree and at global route
-# Units are ps. The 10 ps of setup margin cover detours in detailed routing.
-export SETUP_SLACK_MARGIN = 10
+# The margins cover the step from the global-route estimate to the routed, extracted block, so that
+# the ECO stage has nothing left to mend (any ECO edit costs a second detailed route of about two hours).
+# Units are ps. In run grid-cnu2 setup lost 34 ps from global route to extraction on its worst path
+# (7 ps in spread-cnu2), with 10 ps of margin.
+export SETUP_SLACK_MARGIN = 30
 # Percent below the Liberty limits. The first routed block broke the 320 ps slew limit at 305 pins.
-export SLEW_MARGIN = 20
+# In run grid-cnu2, 15 two-pin nets that met 80% of the limit at global route read up to 346 ps
+# (35% more) once routed; 30% below the limit leaves them under it.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# Units are ps. The 10 ps cover the step from the flow's parasitics to sign-off's extraction.
-export HOLD_SLACK_MARGIN = 10
+# Units are ps. In run grid-cnu2 hold at the SRAM pins lost 20 ps at FF from global route to extraction
+# with 10 ps of margin.
+export HOLD_SLACK_MARGIN = 25
+# The ECO stage repairs only what would fail sign-off, with a little room for the step from the flow's
+# extraction to sign-off's (sign-off read setup 4.2 ps worse than the flow in run eco-cnu2), so that a
+# block that already meets it is left as routed. Units as above.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Global route

@@ -1,14 +1,17 @@
 # Timing ECO on the routed block: port buffers, slew repair and timing repair on extracted parasitics,
 # delay cells on any hold endpoint that repair leaves, and the wires of the touched nets taken out
 #
-# Reads the final database of the base run and writes 6_eco_repaired.odb of this variant, which
-# flow/eco_route.tcl routes into 6_1_fill.odb for the flow's final report and GDS steps.
+# Reads the routed database of the base run (5_route.odb: the base run's final report and GDS are not
+# needed on the way to sign-off) and writes 6_eco_repaired.odb of this variant, which
+# flow/eco_route.tcl routes into 6_1_fill.odb for the flow's final report and GDS steps. It repairs
+# only what would fail sign-off (the ECO_* margins in flow/backend.mk): a block that meets it keeps
+# its wires, and the route session then only puts the fill back.
 
 # The constraints are read from the project, not from the database, so that the ECO repairs against
 # the committed flow constraints even where they changed after the tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/6_final.odb
+read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
@@ -199,17 +202,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Slew and capacitance, with the flow's margins
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Slew and capacitance, with the ECO's margins
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
 # Setup and hold repair
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # repair_timing can stop with a few hold endpoints left (RSZ-0064), so each one left gets delay cells
 # in front of it, one at a time, up to three.
 set delay_cell [lindex [get_lib_cells */$::env(HOLD_BUF_CELL)] 0]
-set margin $::env(HOLD_SLACK_MARGIN)
+set margin $::env(ECO_HOLD_MARGIN)
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints [dict create]

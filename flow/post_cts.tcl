@@ -41,6 +41,79 @@ proc clock_root {net} {
   return ""
 }
 
+# Clock buffers beside their sinks
+# In run grid-cnu2 the tree left a ring_clk buffer 74 um from the nine port registers that it drives at
+# the south pins, and their clock slew read 81 ps at TT against the 60 ps limit. A buffer that drives
+# flops and stands more than 20 um from the middle of them moves there, with its dummy load, ahead of
+# the legalization below. (The ECO stage did this on the routed block in run eco-cnu2.)
+proc sinks_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [set centre [sinks_centre $net]] eq ""} {
+    continue
+  }
+  lassign $centre centre_x centre_y count
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+  if {$distance <= 20.0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || [string match clkload* [$load getName]]} {
+      $load setLocation $centre_x $centre_y
+      $load setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 966 [format "%s: %.1f um from its %d sinks, moved beside them" [$inst getName] $distance $count]
+}
+
+# Port buffers
+# Inputs that had no load before the scan stitch (test_mode in run eco-cnu2) got no buffer from the
+# flow. Each input that meets logic directly gets one here, beside its pin, so that no ECO has to.
+set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk ring_clk}} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lassign [$bterm getFirstPinLocation] ok x y
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    utl::info FLW 967 "port buffer on [$bterm getName]"
+  }
+}
+
 # Leaf buffers of the register tree, by clock
 set leaves [dict create]
 foreach inst [$block getInsts] {

@@ -24,7 +24,7 @@ route:
 final:
 	$(ORFS) finish
 
-# The ECO reads the base run's final database and leaves its own, with report and GDS, in the eco variant.
+# The ECO reads the base run's routed database and leaves its own, with report and GDS, in the eco variant.
 # Its detailed route runs alone on a pinned eight threads: the router's first pass covers the whole die
 # (about 40 GB, as in the flow's own detailed route), so nothing else may run beside it.
 ECO_ROUTE_CORES = 8
@@ -112,9 +112,10 @@ macro-placement:
 	  RUN_SCRIPT=scripts/write_macro_placement.tcl RUN_LOG_NAME_STEM=7_macro_placement run
 
 # Full rebuild from a clean tree through the timing ECO, then the views, sign-off and the project
-# checks, all on the ECO's database
+# checks, all on the ECO's database. The ECO reads the routed database, so the base run's own final
+# report and GDS (make final) are left out.
 signoff: clean
-	$(MAKE) synth floorplan place cts route final eco
+	$(MAKE) synth floorplan place cts route eco
 	$(MAKE) views FINAL_VARIANT=eco
 	signoff run signoff/nbldpc.toml -D variant=eco -j 8 --out build/signoff/full
 	$(MAKE) checks FINAL_VARIANT=eco
