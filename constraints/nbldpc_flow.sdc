@@ -22,3 +22,15 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # clk latency to the functional mode's 500 ps bound on the reset wire, which sign-off checks in that mode.
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ring_rst_n}]
+
+# Hold at the macro pins. In run grid-cnu2 hold at the SRAM pins (the fakeram's 50 ps) lost 20 ps at FF
+# from global route to extraction and missed by 10 ps, while the hold of the flops, scan shift among
+# them, kept its margin. The flow therefore repairs the macro pins against 15 ps more hold uncertainty
+# than the clock's 8 ps; a pin's figure stands in for its clock's. This is pessimism for the flow only:
+# sign-off times each mode with its own file, and the ECO stage takes it off again.
+set macro_clock_pins [get_pins -quiet {u_channel_bank_*.u_sram/clk u_message_bank_*.u_sram/clk \
+  u_output_slot_*.u_regfile/rclk u_output_slot_*.u_regfile/wclk}]
+if {[llength $macro_clock_pins] != 20} {
+  error "flow constraints: [llength $macro_clock_pins] macro clock pins found, 20 expected"
+}
+set_clock_uncertainty -hold 23 $macro_clock_pins

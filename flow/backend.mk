@@ -20,9 +20,10 @@ export SETUP_SLACK_MARGIN = 30
 # (35% more) once routed; 30% below the limit leaves them under it.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# Units are ps. In run grid-cnu2 hold at the SRAM pins lost 20 ps at FF from global route to extraction
-# with 10 ps of margin.
-export HOLD_SLACK_MARGIN = 25
+# Units are ps. The 10 ps cover the step from the flow's parasitics to sign-off's extraction at the
+# flops. The macro pins, which lost 20 ps at FF in run grid-cnu2, get 15 ps more in the flow SDC: a
+# margin of 25 here found 17,453 hold endpoints after the tree, nearly every scan input among them.
+export HOLD_SLACK_MARGIN = 10
 # The ECO stage repairs only what would fail sign-off, with a little room for the step from the flow's
 # extraction to sign-off's (sign-off read setup 4.2 ps worse than the flow in run eco-cnu2), so that a
 # block that already meets it is left as routed. Units as above.

@@ -14,6 +14,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
+# The flow's extra hold uncertainty at the macro pins is for the steps before routing only.
+unset_clock_uncertainty -hold $macro_clock_pins
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/6_eco.rpt

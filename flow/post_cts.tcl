@@ -44,18 +44,24 @@ proc clock_root {net} {
 # Clock buffers beside their sinks
 # In run grid-cnu2 the tree left a ring_clk buffer 74 um from the nine port registers that it drives at
 # the south pins, and their clock slew read 81 ps at TT against the 60 ps limit. A buffer that drives
-# flops and stands more than 20 um from the middle of them moves there, with its dummy load, ahead of
+# only flops and stands more than 20 um from the middle of them moves there, with its dummy load, ahead of
 # the legalization below. (The ECO stage did this on the routed block in run eco-cnu2.)
 proc sinks_centre {net} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
       incr count
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      # A buffer that also drives other tree buffers stays where the tree put it.
+      return ""
     }
   }
   if {$count == 0} {
@@ -210,6 +216,14 @@ report_checks -path_delay min -scenes fast -to $macro_pins -digits 1 >> $report
 set cells_before [llength [$block getInsts]]
 
 # Setup and hold repair
+# The stitch holds the scan input port buffers dont_touch through placement and the tree. With 25 ps
+# of hold margin, hold repair here wanted to move scan_in[0]'s one load behind a hold buffer and stopped
+# with RSZ-3009, so they are released first (flow/grt_layers.tcl released them at global route before).
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
