@@ -31,6 +31,10 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
+# An ECO that opens at most this many nets keeps the other wires in its detailed route (flow/eco_route.tcl).
+# With 26 open nets the router's memory grew half again as fast as in a full route (run close-cnu2), so
+# every ECO routes from the guides.
+export ECO_ROUTE_KEEP_NETS = 0
 export TNS_END_PERCENT = 100
 
 # Global route

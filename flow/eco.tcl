@@ -131,17 +131,24 @@ foreach clock_name {clk ring_clk} {
 # Clock leaf buffers beside their sinks
 # In run grid-cnu2 the tree left a ring_clk leaf buffer 60 um from its nine port registers at the
 # south pins, and their clock slew read 81 ps at TT against the 60 ps limit. A leaf buffer more than
-# 20 um from the middle of its sinks moves there, with its dummy load.
+# 20 um from the middle of its sinks moves there, with its dummy load. The flow does this after the tree
+# (flow/post_cts.tcl), so here it finds only a buffer that the later steps left far off.
 proc leaf_sinks_centre {net} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
       incr count
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      # A buffer that also drives other tree buffers stays where the tree put it, as after the tree.
+      return ""
     }
   }
   if {$count == 0} {

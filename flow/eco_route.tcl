@@ -12,21 +12,27 @@ foreach net [$block getNets] {
 }
 utl::info FLW 956 "$open_nets nets without wires"
 
-# The router reads the guides of every net and routes every net again from them, so wires left in place
-# would stand twice: in a trial on run grid-cnu2 that kept them, the first pass reached 1.9 million
-# violations and 46 GB by 30% of the die, and was stopped. Every signal wire is therefore taken out,
-# and the route runs from the guides, which global routing kept for the untouched nets and redrew for
-# the touched ones.
+# A small ECO keeps the wires of the untouched nets and the router adds the open ones. A large one
+# takes every signal wire out and routes from the guides, which global routing kept for the untouched
+# nets and redrew for the touched ones: in a trial on run grid-cnu2 (1,447 nets touched, 727 cells
+# legalized again) that kept the old wires, the first pass reached 1.9 million violations and 46 GB by
+# 30% of the die, and was stopped. In run close-cnu2, with 26 nets open and every other wire kept, the
+# router held 40 GB at 20% of its first pass (26 GB in the full route of that block) and was stopped
+# before it ran out of memory. ECO_ROUTE_KEEP_NETS in flow/backend.mk sets the bound, now 0.
 if {$open_nets > 0} {
   remove_fillers
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  if {$open_nets > $::env(ECO_ROUTE_KEEP_NETS)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
     }
+    utl::info FLW 958 "$destroyed signal wires taken out ahead of the route from the guides"
+  } else {
+    utl::info FLW 959 "$open_nets open nets at most $::env(ECO_ROUTE_KEEP_NETS): the other wires stay"
   }
-  utl::info FLW 958 "$destroyed signal wires taken out ahead of the route from the guides"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -or_seed $::env(OR_SEED) -verbose 1
 }
