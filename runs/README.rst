@@ -26,6 +26,9 @@ spread-cnu2     2           checks      +0.0045  0        -0.053    n/a      0  
 grid-cnu2       2           global rt.  +0.0102  0        met       0        n/a    n/a
 grid-cnu2       2           route       -0.0238  -0.1135  -0.0100   n/a      0      n/a
 grid-cnu2       2           sign-off    -0.0238  -0.1135  -0.0100   n/a      0      41,112
+eco-cnu2        2           ECO route   +0.0045  0        +0.0001   n/a      0      n/a
+close-cnu2      2           global rt.  +0.0290  0        +0.0100   0        n/a    n/a
+close-cnu2      2           route       -0.0084  -0.0292  -0.0029   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -37,6 +40,10 @@ checks run alone on that database, the hold figure again the scan mode's.
 The ``grid-cnu2`` rows come from a new synthesis of the packed RTL with the
 macro grids of commit 6898ab1; its ``sign-off`` row is a whole ``signoff
 run``, in which hold is the fast corner's in every mode.
+
+The ``eco-cnu2`` row is the flow's final report after the ECO on the
+``grid-cnu2`` block (its record in ``eco-cnu2.rst``). The ``route`` row of
+``close-cnu2`` is the ECO's extraction of the routed block before its edits.
 
 Areas include the 23,034 um2 of the 18 macros.
 

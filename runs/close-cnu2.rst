@@ -40,3 +40,91 @@ whose only difference before the tree is the flow constraints' macro-pin
 line, which those steps do not read for hold; ORFS wanted to start
 synthesis again for the changed file, and the dates of the files were put
 back so that it did not.
+
+Placement, tree and global route
+================================
+
+=============================== ================= =================
+figure                          grid-cnu2         close-cnu2
+=============================== ================= =================
+global placement                20 min            8 min
+slew buffers at placement       n/a               335 (128 nets)
+hold buffers after the tree     2,814             3,585
+global route, runtime           58 min            46 min
+global route, slew violations   631 (20%)         1,021 (30%)
+global route, slew buffers      1,258 (621 nets)  2,121 (994 nets)
+global route, setup repair      n/a               265 endpoints: 91
+                                                  buffers, 315 resized
+                                                  (226 VT swaps)
+global route, hold buffers      445               542
+global route, WNS / hold        +10.2 ps / met    +29.0 ps / +10.0 ps
+global route, overflow          0                 0
+global route, wire length       1,610,056 um      1,614,099 um
+=============================== ================= =================
+
+The runtimes are not comparable between the runs: this one ran on a
+machine whose global placement took 8 minutes for the 20 of ``grid-cnu2``,
+on the same eight threads.
+
+.. image:: close-cnu2-congestion.png
+
+The congestion map (``make congestion-image``) is that of ``grid-cnu2``:
+the band between the macro rows is the fullest region, with no overflow.
+
+Detailed route
+==============
+
+Detailed route on eight threads converged to 0 violations in seven passes,
+in 65 minutes with pin access::
+
+    [INFO DRT-0199]   Number of violations = 34423.
+    [INFO DRT-0199]   Number of violations = 4248.
+    [INFO DRT-0199]   Number of violations = 2606.
+    [INFO DRT-0199]   Number of violations = 59.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:15:52, elapsed time = 01:00:00, memory = 38209.63 (MB), peak = 41994.20 (MB)
+
+ECO
+===
+
+The ECO's extraction of the routed block (``6_eco.rpt``, before any edit)::
+
+    worst slack max -8.4
+    worst slack min -2.9
+    tns max -29.2
+
+so the margins did not cover the step everywhere. Setup missed at 18
+endpoints within the ECO's 5 ps, worst ``gen_cnu[0].u_cnu.u_vn_front.list[78]``,
+against +29.0 ps at global route: that path lost at least 37 ps, more than
+the worst path of ``grid-cnu2``. Hold missed at one flop,
+``u_bank_buses.message_wdata[84]`` (-2.9 ps), which lost 13 ps of its 10 ps
+margin; no macro pin missed. Five nets were over 95% of the slew limit.
+
+The repair session, at the ECO's margins:
+
+=============================== ==========================================
+step                            result
+=============================== ==========================================
+clock buffers moved             none (the three ring_clk buffers had moved
+                                after the tree)
+port buffers                    none (``test_mode`` got its buffer after
+                                the tree)
+slew repair                     5 violations, 3 buffers in 5 nets
+setup repair                    18 endpoints, 7 resized (6 VT swaps, 1
+                                up), +7.1 ps estimated
+hold repair                     2 buffers, +3.0 ps estimated
+legalization                    11 cells
+nets to route again             25 (26 without wires)
+=============================== ==========================================
+
+A first repair session also moved ``clkbuf_7_0__f_clk``, a buffer that
+drives one flop and the next level of the tree, 26.5 um towards that flop;
+the ECO now leaves such a buffer where the tree put it, as the step after
+the tree does, and the session ran again.
+
+The route first ran with every other wire kept. The router held 40 GB at
+20% of its first pass, against 26 GB in the full route of this block, and
+was stopped before the machine ran out of memory. The ECO route then ran
+from the guides with every signal wire taken out, as in ``eco-cnu2``.
