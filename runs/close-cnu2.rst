@@ -128,3 +128,32 @@ The route first ran with every other wire kept. The router held 40 GB at
 20% of its first pass, against 26 GB in the full route of this block, and
 was stopped before the machine ran out of memory. The ECO route then ran
 from the guides with every signal wire taken out, as in ``eco-cnu2``.
+
+ECO route and final report
+--------------------------
+
+The ECO route from the guides (123,060 signal wires taken out, eight
+threads) converged in seven passes::
+
+    violations by pass: 34,993 / 4,000 / 2,599 / 46 / 5 / 5 / 0
+    [INFO DRT-0267] cpu time = 07:55:34, elapsed time = 01:06:26, memory = 35970.77 (MB), peak = 41304.70 (MB)
+
+The flow's final report on the ECO's routed block (``6_timing.rpt``)::
+
+    worst slack max -6.2
+    tns max -6.2
+    worst slack min 2.4
+    cells SL    12305   10.1%
+
+The second full route moved the wires of every net, and so the slacks
+that the repair had set: one endpoint now misses, where the repair session
+had estimated +7.1 ps on the old wires. It is the input port path from
+``det_first`` to ``u_detector_writer.ready_q``, the worst endpoint at
+global route as well (+29.0 ps there). It runs from the west pin through
+three port and wire buffers and a long wire into an OR4x1 (154.6 ps with
+its wire) and eight more gates. Its capture register is clocked at
+350.9 ps, 77 ps before the 427.7 ps from which the port budget counts, and
+that offset is most of the miss. The ECO's step that moves a port
+register more than 35 ps from the mean arrival to a nearer leaf printed
+nothing for this register, neither a move nor its warning, so the step
+skipped it without a word; the cause has not been found yet.
