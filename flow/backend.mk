@@ -31,6 +31,9 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
+# Percent below the 320 ps slew limit above which flow/eco_swap.tcl swaps a net's driver to SLVT. The
+# ECO route moves every wire again; in run close-cnu2 sign-off then read two pins at 333 and 339 ps.
+export ECO_SWAP_SLEW_MARGIN = 10
 # An ECO that opens at most this many nets keeps the other wires in its detailed route (flow/eco_route.tcl).
 # With 26 open nets the router's memory grew half again as fast as in a full route (run close-cnu2), so
 # every ECO routes from the guides.

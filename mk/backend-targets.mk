@@ -9,7 +9,7 @@ FINAL_VARIANT ?= base
 FINAL_RESULTS = $(WORK)/results/asap7/nbldpc/$(FINAL_VARIANT)
 VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
-.PHONY: cts global-route route final eco eco-repair eco-route views views-check views-check-selftest macro-placement signoff worst-paths
+.PHONY: cts global-route route final eco eco-repair eco-route eco-swap views views-check views-check-selftest macro-placement signoff worst-paths
 
 cts:
 	$(ORFS) cts
@@ -32,6 +32,7 @@ ECO_ROUTE_CORES = 8
 eco:
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-swap
 
 eco-repair:
 	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
@@ -40,6 +41,12 @@ eco-route:
 	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+
+# Threshold-voltage swaps for the slews that the ECO route left near the limit, on the routed wires. The
+# final report and GDS are written again only if the session swapped a cell (it then writes 6_1_fill.odb).
+eco-swap:
+	$(ECO_ORFS) RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap run
+	if [ $(ECO_RESULTS)/6_1_fill.odb -nt $(ECO_RESULTS)/6_final.odb ]; then $(ECO_ORFS) do-6_report do-gds; fi
 
 # Hand-off views, one OpenROAD session a corner for the timing models, then the load check. The folder
 # is emptied first, so that a view that fails to appear is never stood in for by an old one.

@@ -157,3 +157,80 @@ that offset is most of the miss. The ECO's step that moves a port
 register more than 35 ps from the mean arrival to a nearer leaf printed
 nothing for this register, neither a move nor its warning, so the step
 skipped it without a word; the cause has not been found yet.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/nbldpc.toml -D variant=eco --record -j 14 --out
+build/signoff/full`` ran alone on the ECO's final database and GDS, in
+every mode at SS, TT and FF, in 55 minutes. Its figures are in
+``runs/signoff.csv``::
+
+    figures: ... cell_area_um2=18293 wire_length_um=1.3564e+06 power_mw=178.89 period_ns=1 setup_slack_ns=0.006309 hold_slack_ns=0.002423 ...
+    SIGNOFF FAIL nbldpc (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read setup 12.5 ps better than the flow's final report (+6.3 ps
+against -6.2 ps): the flow's report counts the port path from
+``det_first`` against the clock's mean latency, and sign-off meets it.
+
+============================== ===================== =====================
+check                          grid-cnu2             close-cnu2
+============================== ===================== =====================
+rtl                            pass (7 of 7)         pass (7 of 7)
+routing, drc, lvs              pass                  pass
+setup, every mode, SS          -23.8 ps              +6.3 ps
+hold, every mode, FF           -10.0 ps              +2.4 ps
+clock slew, TT                 81 ps on 9 ring_clk   80.8 ps on 1 flop
+                               sinks (limit 60)      (limit 60)
+slew, SS                       15 pins, 346 ps       2 pins, 339 ps
+IR drop, VDD                   2.27%                 2.27%
+bench, gatesim, mutants        pass                  pass
+============================== ===================== =====================
+
+The two misses:
+
+- ``electrical``: ``_144820_/B1`` at 338.7 ps and ``wire33935/A`` at
+  332.7 ps, each driven by an LVT buffer from the placement's repair
+  (``place25590``, ``place22853``). The flow's extraction read the same
+  figures. The ECO's repair had mended the five nets over 304 ps on the
+  first route; the second route made these two longer.
+- ``clocks``: 80.8 ps at TT on the clock pin of
+  ``gen_cnu[0].u_cnu.u_vn_front.list[27]``, at (4.4, 4.6) um in the
+  south-west corner. It hangs on ``clknet_7_0__leaf_clk``, a net of the
+  tree's seventh level whose buffer ``clkbuf_7_0__f_clk`` also drives the
+  leaf buffers and stands 26.5 um from it. The step after the tree moves a
+  clock buffer beside its flops only if it drives flops alone, so that it
+  cannot pull a trunk buffer off its place; the ECO of ``eco-cnu2``, which
+  had no such bound, had moved this buffer and met the limit. The fix puts
+  the flop behind a leaf buffer of its own before routing.
+
+The IR drop, from the run's voltage files by ``scripts/ir_map.py``, is an
+estimate on the specification's macro powers:
+
+.. image:: close-cnu2-ir.png
+
+=========================== ========== ========== =========== ===========
+instance                    x (um)     y (um)     VDD drop    VSS bounce
+=========================== ========== ========== =========== ===========
+u_output_slot_0.u_regfile   298.7      130.9      2.27  %     2.18  %
+u_output_slot_1.u_regfile   298.7      95.1       2.20  %     2.24  %
+u_message_bank_1.u_sram     77.8       181.7      1.04  %     0.94  %
+u_message_bank_2.u_sram     98.6       181.7      1.01  %     0.92  %
+u_message_bank_0.u_sram     37.1       181.7      0.99  %     0.86  %
+u_message_bank_3.u_sram     139.3      181.7      0.95  %     0.86  %
+u_message_bank_4.u_sram     160.0      181.7      0.92  %     0.81  %
+u_channel_bank_1.u_sram     77.8       44.3       0.87  %     0.86  %
+u_message_bank_5.u_sram     200.7      181.7      0.86  %     0.72  %
+u_message_bank_6.u_sram     221.4      181.7      0.85  %     0.71  %
+u_channel_bank_0.u_sram     37.1       44.3       0.84  %     0.80  %
+u_channel_bank_2.u_sram     98.6       44.3       0.81  %     0.81  %
+u_message_bank_7.u_sram     262.2      181.7      0.80  %     0.65  %
+u_channel_bank_3.u_sram     139.3      44.3       0.75  %     0.76  %
+u_channel_bank_4.u_sram     160.0      44.3       0.74  %     0.72  %
+u_channel_bank_6.u_sram     221.4      44.3       0.70  %     0.65  %
+u_channel_bank_5.u_sram     200.7      44.3       0.69  %     0.64  %
+u_channel_bank_7.u_sram     262.2      44.3       0.65  %     0.58  %
+densest 10 um tile          120.0      190.0      0.95  %     0.86  %
+=========================== ========== ========== =========== ===========
+The densest tile holds 525 cells. Worst over the block: VDD 2.27 %, VSS 2.24 % of 0.7 V.
+
