@@ -1,6 +1,6 @@
-==================================================
+====================================================
 close-cnu2: margins for the step to the routed block
-==================================================
+====================================================
 
 Run ``eco-cnu2`` met setup, hold and slew on the block of ``grid-cnu2``,
 but only through an ECO whose detailed route covers the whole die again:
@@ -232,5 +232,25 @@ u_channel_bank_5.u_sram     200.7      44.3       0.69  %     0.64  %
 u_channel_bank_7.u_sram     262.2      44.3       0.65  %     0.58  %
 densest 10 um tile          120.0      190.0      0.95  %     0.86  %
 =========================== ========== ========== =========== ===========
+
 The densest tile holds 525 cells. Worst over the block: VDD 2.27 %, VSS 2.24 % of 0.7 V.
 
+Threshold-voltage swaps
+=======================
+
+``make eco-swap`` (``flow/eco_swap.tcl``) ran after the whole run on the
+ECO's final database with the flow's own SPEF, which read the same two
+slews as sign-off. It swaps the driver of each pin above 288 ps (90% of
+the limit) to the SLVT cell of the same size, whose footprint and pins are
+those of the cell it replaces, so no wire changes; the final report and
+GDS were then written again (13 minutes in all). It found 14 pins, two of
+them ``scan_out`` ports and two whose drivers were SLVT already, and made
+nine swaps: the LVT buffers ``place25590`` and ``place22853`` that drive
+the two pins over the limit, five more buffers and gates, and one scan
+flop. The flow read setup and hold unchanged (-6.2 ps and +2.4 ps in its
+report), and the SLVT count rose from 12,305 to 12,314.
+
+.. image:: close-cnu2-route.png
+
+The routed picture (signal and clock wires over the macros) is that of
+``eco-cnu2``.

@@ -1,6 +1,6 @@
-========================================
+===========================================
 eco-cnu2: timing ECO on the grid-cnu2 block
-========================================
+===========================================
 
 The first run of the ECO stage (``make eco``, ``flow/eco.tcl`` and
 ``flow/eco_route.tcl`` of commit 3beeb4d), on the routed database of run
