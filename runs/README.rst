@@ -29,6 +29,8 @@ grid-cnu2       2           sign-off    -0.0238  -0.1135  -0.0100   n/a      0  
 eco-cnu2        2           ECO route   +0.0045  0        +0.0001   n/a      0      n/a
 close-cnu2      2           global rt.  +0.0290  0        +0.0100   0        n/a    n/a
 close-cnu2      2           route       -0.0084  -0.0292  -0.0029   n/a      0      n/a
+close-cnu2      2           ECO route   -0.0062  -0.0062  +0.0024   n/a      0      n/a
+close-cnu2      2           sign-off    +0.0063  0        +0.0024   n/a      0      41,327
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -43,7 +45,10 @@ run``, in which hold is the fast corner's in every mode.
 
 The ``eco-cnu2`` row is the flow's final report after the ECO on the
 ``grid-cnu2`` block (its record in ``eco-cnu2.rst``). The ``route`` row of
-``close-cnu2`` is the ECO's extraction of the routed block before its edits.
+``close-cnu2`` is the ECO's extraction of the routed block before its edits,
+its ``ECO route`` row the flow's final report after the ECO, and its
+``sign-off`` row the whole run, which failed on two slew pins and one clock
+slew pin (``close-cnu2.rst``).
 
 Areas include the 23,034 um2 of the 18 macros.
 

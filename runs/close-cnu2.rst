@@ -254,3 +254,52 @@ report), and the SLVT count rose from 12,305 to 12,314.
 
 The routed picture (signal and clock wires over the macros) is that of
 ``eco-cnu2``.
+
+Worst paths
+===========
+
+``make worst-paths FINAL_VARIANT=eco WORST_PATHS_SIGNOFF=build/signoff/full`` on the
+ECO's final database (after the swaps) with the whole run's parasitics, one
+session a mode and corner:
+
+=====  =====  ======  ===================================================================  =============================================================  ====================  =====================  =====  =====  ==========
+Check  Mode   Corner  Startpoint                                                           Endpoint                                                       Start unit            End unit               Logic  Cells  Slack (ps)
+=====  =====  ======  ===================================================================  =============================================================  ====================  =====================  =====  =====  ==========
+setup  func   SS      ``gen_cnu[0].u_cnu.u_vn_front.transport_message[109]$_DFFE_PP_/QN``  ``gen_cnu[0].u_cnu.u_vn_front.match_cost[23]$_SDFF_PP0_/D``    ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   14     20     6.3
+setup  func   SS      ``gen_cnu[0].u_cnu.u_vn_front.rank_x_ahead[48]$_DFF_P_/QN``          ``gen_cnu[0].u_cnu.u_vn_front.select_symbol[25]$_DFF_P_/D``    ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   14     19     11.1
+setup  func   SS      ``det_first``                                                        ``u_detector_writer.ready_q$_SDFF_PP0_/D``                     ``(port)``            ``u_detector_writer``  7      12     11.7
+setup  func   SS      ``gen_cnu[0].u_cnu.u_vn_front.rank_x_ahead[48]$_DFF_P_/QN``          ``gen_cnu[0].u_cnu.u_vn_front.select_symbol[3]$_DFF_P_/D``     ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   12     20     12.5
+setup  func   SS      ``u_bist_3.large_active$_SDFFE_PP0P_/QN``                            ``u_channel_bank_7.u_sram/wd_in[2]``                           ``u_bist_3``          ``u_channel_bank_7``   1      12     14.6
+setup  mbist  SS      ``gen_cnu[0].u_cnu.u_vn_front.transport_message[109]$_DFFE_PP_/QN``  ``gen_cnu[0].u_cnu.u_vn_front.match_cost[23]$_SDFF_PP0_/D``    ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   14     20     6.3
+setup  mbist  SS      ``gen_cnu[0].u_cnu.u_vn_front.rank_x_ahead[48]$_DFF_P_/QN``          ``gen_cnu[0].u_cnu.u_vn_front.select_symbol[25]$_DFF_P_/D``    ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   14     19     11.1
+setup  mbist  SS      ``det_first``                                                        ``u_detector_writer.ready_q$_SDFF_PP0_/D``                     ``(port)``            ``u_detector_writer``  7      12     11.7
+setup  mbist  SS      ``gen_cnu[0].u_cnu.u_vn_front.rank_x_ahead[48]$_DFF_P_/QN``          ``gen_cnu[0].u_cnu.u_vn_front.select_symbol[3]$_DFF_P_/D``     ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   12     20     12.5
+setup  mbist  SS      ``u_bist_3.large_active$_SDFFE_PP0P_/QN``                            ``u_channel_bank_7.u_sram/wd_in[2]``                           ``u_bist_3``          ``u_channel_bank_7``   1      12     14.6
+hold   func   FF      ``gen_cnu[1].u_cnu.u_posterior.second_u_key[0]$_DFF_P_/QN``          ``gen_cnu[1].u_cnu.u_posterior.key_c_best[2]$_DFF_P_/SI``      ``gen_cnu[1].u_cnu``  ``gen_cnu[1].u_cnu``   0      2      2.4
+hold   func   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[1][386]$_DFFE_PP_/QN``        ``u_detector_writer.list_q[17]$_DFF_P_/SI``                    ``gen_cnu[0].u_cnu``  ``u_detector_writer``  0      1      3.1
+hold   func   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][240]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_list_store.u_list[0][120]$_DFFE_PP_/SI``  ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      0      3.4
+hold   func   FF      ``gen_cnu[1].u_cnu.u_posterior.u_list[43]$_DFFE_PP_/QN``             ``u_bist_1.large_read[2]$_SDFF_PP0_/SI``                       ``gen_cnu[1].u_cnu``  ``u_bist_1``           0      2      3.5
+hold   func   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][216]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_forward.b_symbol[2][2]$_DFFE_PP_/SI``     ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      1      4.1
+hold   mbist  FF      ``gen_cnu[1].u_cnu.u_posterior.second_u_key[0]$_DFF_P_/QN``          ``gen_cnu[1].u_cnu.u_posterior.key_c_best[2]$_DFF_P_/SI``      ``gen_cnu[1].u_cnu``  ``gen_cnu[1].u_cnu``   0      2      2.4
+hold   mbist  FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[1][386]$_DFFE_PP_/QN``        ``u_detector_writer.list_q[17]$_DFF_P_/SI``                    ``gen_cnu[0].u_cnu``  ``u_detector_writer``  0      1      3.1
+hold   mbist  FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][240]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_list_store.u_list[0][120]$_DFFE_PP_/SI``  ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      0      3.4
+hold   mbist  FF      ``gen_cnu[1].u_cnu.u_posterior.u_list[43]$_DFFE_PP_/QN``             ``u_bist_1.large_read[2]$_SDFF_PP0_/SI``                       ``gen_cnu[1].u_cnu``  ``u_bist_1``           0      2      3.5
+hold   mbist  FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][216]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_forward.b_symbol[2][2]$_DFFE_PP_/SI``     ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      1      4.1
+hold   scan   FF      ``gen_cnu[1].u_cnu.u_posterior.second_u_key[0]$_DFF_P_/QN``          ``gen_cnu[1].u_cnu.u_posterior.key_c_best[2]$_DFF_P_/SI``      ``gen_cnu[1].u_cnu``  ``gen_cnu[1].u_cnu``   0      2      2.4
+hold   scan   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[1][386]$_DFFE_PP_/QN``        ``u_detector_writer.list_q[17]$_DFF_P_/SI``                    ``gen_cnu[0].u_cnu``  ``u_detector_writer``  0      1      3.1
+hold   scan   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][240]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_list_store.u_list[0][120]$_DFFE_PP_/SI``  ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      0      3.4
+hold   scan   FF      ``gen_cnu[1].u_cnu.u_posterior.u_list[43]$_DFFE_PP_/QN``             ``u_bist_1.large_read[2]$_SDFF_PP0_/SI``                       ``gen_cnu[1].u_cnu``  ``u_bist_1``           0      2      3.5
+hold   scan   FF      ``gen_cnu[0].u_cnu.u_list_store.u_list[0][216]$_DFFE_PP_/QN``        ``gen_cnu[0].u_cnu.u_forward.b_symbol[2][2]$_DFFE_PP_/SI``     ``gen_cnu[0].u_cnu``  ``gen_cnu[0].u_cnu``   0      1      4.1
+=====  =====  ======  ===================================================================  =============================================================  ====================  =====================  =====  =====  ==========
+
+Checks and views
+================
+
+``make checks FINAL_VARIANT=eco`` passed every check on the ECO's final
+database: floorplan, 16 chains of 1,200 flops with a shift through every
+chain, four-state reset, SLVT 10.1% (12,314 of 122,319 cells), read latency
+7 cycles, BIST 7,684 cycles with 18 of 18 macros and each planted fault at
+its map bit, and at most one gate level at the macro pins, with the
+self-tests. ``make views FINAL_VARIANT=eco`` built every view and ``make
+views-check`` passed each stage (247 pins on the abstract, both Liberty
+views and the netlist).
