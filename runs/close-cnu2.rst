@@ -250,6 +250,18 @@ the two pins over the limit, five more buffers and gates, and one scan
 flop. The flow read setup and hold unchanged (-6.2 ps and +2.4 ps in its
 report), and the SLVT count rose from 12,305 to 12,314.
 
+``signoff run signoff/nbldpc.toml -D variant=eco --only electrical,clocks
+-j 8`` on the swapped database (29 minutes)::
+
+    fail slew/func/SS: 1 pins over; worst _144820_/B1 0.3252 ns (at most 0.32)
+    fail slew/func/TT: 80.795 ps (at most 60), gen_cnu[0].u_cnu.u_vn_front.list[27]$_DFF_P_/CLK; 1 of 19213 pins over
+    SIGNOFF PARTIAL nbldpc (not signed off): 0 passed; open: clocks, electrical; ...
+
+The swaps took ``wire33935/A`` under the limit and ``_144820_/B1`` from
+338.7 to 325.2 ps, still 5 ps over: its driver is now an SLVT BUFx3, so that
+net needs a larger driver or a buffer, and so a new route. The clock-slew
+pin is unchanged, as expected.
+
 .. image:: close-cnu2-route.png
 
 The routed picture (signal and clock wires over the macros) is that of
