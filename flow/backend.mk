@@ -8,6 +8,10 @@ export PRE_CTS_TCL = flow/cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock sinks that flow/post_cts.tcl puts behind a leaf buffer of their own: those on nets that also
+# drive tree buffers, and those within the window (ps) of sign-off's 60 ps clock slew limit at TT.
+export CLOCK_SINK_SLEW_LIMIT = 60
+export CLOCK_SINK_SLEW_WINDOW = 10
 
 # Timing repair, after the tree and at global route
 # The margins cover the step from the global-route estimate to the routed, extracted block, so that
@@ -24,20 +28,19 @@ export CAP_MARGIN = 20
 # flops. The macro pins, which lost 20 ps at FF in run grid-cnu2, get 15 ps more in the flow SDC: a
 # margin of 25 here found 17,453 hold endpoints after the tree, nearly every scan input among them.
 export HOLD_SLACK_MARGIN = 10
-# The ECO stage repairs only what would fail sign-off, with a little room for the step from the flow's
-# extraction to sign-off's (sign-off read setup 4.2 ps worse than the flow in run eco-cnu2), so that a
-# block that already meets it is left as routed. Units as above.
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 2
-export ECO_SLEW_MARGIN = 5
+# The ECO stage repairs only what would fail sign-off, with room for the step from the flow's extraction
+# to sign-off's (sign-off read setup 4.2 ps worse than the flow in run eco-cnu2) and for the second
+# detailed route, which moves every wire (flow/eco_route.tcl). In run close-cnu2, with margins of 5 ps
+# and 5%, that route took the worst port path from +7.1 ps to -6.2 ps in the flow's report and two
+# slews from under 304 ps to 333 and 339 ps against the 320 ps limit (10% or more), so the setup
+# and slew margins are 15. Units are ps and percent.
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 4
+export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 5
 # Percent below the 320 ps slew limit above which flow/eco_swap.tcl swaps a net's driver to SLVT. The
 # ECO route moves every wire again; in run close-cnu2 sign-off then read two pins at 333 and 339 ps.
 export ECO_SWAP_SLEW_MARGIN = 10
-# An ECO that opens at most this many nets keeps the other wires in its detailed route (flow/eco_route.tcl).
-# With 26 open nets the router's memory grew half again as fast as in a full route (run close-cnu2), so
-# every ECO routes from the guides.
-export ECO_ROUTE_KEEP_NETS = 0
 export TNS_END_PERCENT = 100
 
 # Global route

@@ -21,6 +21,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The tree step loads TT as well (make cts sets CORNERS = slow fast typ), since sign-off judges clock
+# slew there; flow/post_cts.tcl stops without it.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 
 # Synthesis

@@ -206,6 +206,161 @@ set ::clock_tree_built 1
 source $::env(BACKEND_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock sinks behind a leaf buffer of their own
+# Sign-off holds every register clock pin to 60 ps of slew at TT. In run close-cnu2 one flop hung
+# directly on a seventh-level tree net whose buffer, 26.5 um away, also drove the leaf buffers: 51 ps
+# at TT on placement parasitics after the tree, 80.8 ps once routed. Every clock sink on a net that
+# also drives tree buffers, and every sink within CLOCK_SINK_SLEW_WINDOW of the limit at TT on
+# placement parasitics, moves behind a new leaf buffer beside it. Sinks of one net within 10 um of
+# each other share a buffer. The TT scene comes from the tree step's CORNERS (make cts).
+# The hook runs inside a procedure, so what the procedures below share is global (::).
+if {[catch {sta::find_scene typ} ::typ_scene] || $::typ_scene eq "" || $::typ_scene eq "NULL"} {
+  utl::error FLW 980 "no typ scene to judge clock slew at TT: build the tree with 'make cts' (CORNERS = slow fast typ)"
+}
+set slew_limit $::env(CLOCK_SINK_SLEW_LIMIT)
+set ::slew_floor [expr {$slew_limit - $::env(CLOCK_SINK_SLEW_WINDOW)}]
+set slew_floor $::slew_floor
+
+proc typ_slew {pin} {
+  set typ_scene $::typ_scene
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf [list $typ_scene] max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# {worst worst_pin near slews}: every standard-cell clock sink (the CLK pin of flops, latches and
+# clock gates) and every macro clock pin at TT, with those at the floor or above, and a dict of all
+proc clock_sink_slews {} {
+  set slew_floor $::slew_floor
+  # The slews of the timing graph are brought up to date first (the vertex query reads them as they are).
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set worst_pin ""
+  set near {}
+  set slews [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] $::macro_clock_pin_objects] {
+    set slew [typ_slew $pin]
+    # The database's name: the timer's escapes the brackets of bus-like instance names.
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set slews $name $slew
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {$slew >= $slew_floor} {
+      lappend near [list $name $slew]
+    }
+  }
+  if {[dict size $slews] == 0} {
+    utl::error FLW 985 "no clock sink found to judge clock slew"
+  }
+  return [list $worst $worst_pin $near $slews]
+}
+
+set ::macro_clock_pin_objects {}
+foreach entry $::macro_clock_pins {
+  lassign $entry macro_name port root_name
+  lappend ::macro_clock_pin_objects [get_pins "$macro_name/$port"]
+}
+lassign [clock_sink_slews] worst_before worst_pin_before near_before slews_before
+set flagged [dict create]
+set on_trunk 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    continue
+  }
+  set trunk 0
+  foreach other [$net getITerms] {
+    set load [$other getInst]
+    if {[$other isInputSignal] && [[$other getMTerm] getName] ne "CLK" && ![[$load getMaster] isBlock] \
+      && ![string match clkload* [$load getName]]} {
+      set trunk 1
+      break
+    }
+  }
+  set slew [dict get $slews_before "[$inst getName]/CLK"]
+  if {$trunk || $slew >= $slew_floor} {
+    dict lappend flagged [$net getName] [list $iterm $slew $trunk]
+    incr on_trunk $trunk
+  }
+}
+utl::info FLW 981 [format "clock sinks at TT before: worst %.1f ps at %s; %d at %.0f ps or more; %d on nets that also drive tree buffers" \
+  $worst_before $worst_pin_before [llength $near_before] $slew_floor $on_trunk]
+
+set sink_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set sink_buffers 0
+dict for {net_name sinks} $flagged {
+  set net [$block findNet $net_name]
+  set root [clock_root $net]
+  while {[llength $sinks] > 0} {
+    lassign [lindex $sinks 0] seed
+    lassign [[$seed getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign [[[lindex $sink 0] getInst] getLocation] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 10 * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [[[lindex $sink 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr sink_buffers
+    set name clkbuf_leaf_sink_${sink_buffers}_$root
+    set buffer [odb::dbInst_create $block $sink_buffer_master $name]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_sink_${sink_buffers}_$root]
+    $leaf_net setSigType [$net getSigType]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $leaf_net
+      }
+    }
+    set names {}
+    foreach sink $group {
+      lassign $sink iterm slew trunk
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend names [format "%s (%.1f ps%s)" [[$iterm getInst] getName] $slew [expr {$trunk ? ", trunk net" : ""}]]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 982 "$name on [$net getName] drives [join $names {, }]"
+  }
+}
+if {$sink_buffers > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [clock_sink_slews] worst_after worst_pin_after near_after slews_after
+utl::info FLW 983 [format "clock sinks at TT after %d leaf buffers: worst %.1f ps at %s; %d at %.0f ps or more" \
+  $sink_buffers $worst_after $worst_pin_after [llength $near_after] $slew_floor]
+foreach entry $near_after {
+  utl::warn FLW 984 [format "%s still at %.1f ps at TT" {*}$entry]
+}
+
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
 set macro_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"]
 report_clock_skew > $report

@@ -11,8 +11,9 @@ VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
 .PHONY: cts global-route route final eco eco-repair eco-route eco-swap views views-check views-check-selftest macro-placement signoff worst-paths
 
+# The tree step loads the typical corner too, for the clock slew of the sinks (flow/post_cts.tcl).
 cts:
-	$(ORFS) cts
+	$(ORFS) CORNERS='slow fast typ' cts
 
 # Global route alone, to judge congestion and timing before detailed routing
 global-route:
@@ -25,20 +26,23 @@ final:
 	$(ORFS) finish
 
 # The ECO reads the base run's routed database and leaves its own, with report and GDS, in the eco variant.
-# Its detailed route runs alone on a pinned eight threads: the router's first pass covers the whole die
-# (about 40 GB, as in the flow's own detailed route), so nothing else may run beside it.
+# Its detailed route runs alone on a pinned eight threads: it routes every signal wire again, and the
+# router's first pass covers the whole die (about 40 GB, as in the flow's own detailed route), so
+# nothing else may run beside it (flow/eco_route.tcl says why the other wires can't stay).
 ECO_ROUTE_CORES = 8
-# eco-route restarts from the repaired database when only the route session changed.
 eco:
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-swap
 
 eco-repair:
-	$(ECO_ORFS) ECO_SOURCE_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ECO_ORFS) ECO_SOURCE_ODB=$(abspath $(RESULTS)/5_route.odb) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 eco-route:
 	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+
+eco-final:
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
@@ -124,7 +128,7 @@ macro-placement:
 signoff: clean
 	$(MAKE) synth floorplan place cts route eco
 	$(MAKE) views FINAL_VARIANT=eco
-	signoff run signoff/nbldpc.toml -D variant=eco -j 8 --out build/signoff/full
+	signoff run signoff/nbldpc.toml -D variant=eco -j 14 --out build/signoff/full
 	$(MAKE) checks FINAL_VARIANT=eco
 
 # Worst five setup paths of func and mbist at SS and hold paths of every mode at FF, one OpenROAD session
