@@ -1,17 +1,18 @@
 # Timing ECO on the routed block: port buffers, slew repair and timing repair on extracted parasitics,
 # delay cells on any hold endpoint that repair leaves, and the wires of the touched nets taken out
 #
-# Reads the routed database of the base run (5_route.odb: the base run's final report and GDS are not
-# needed on the way to sign-off) and writes 6_eco_repaired.odb of this variant, which
+# Reads ECO_SOURCE_ODB, the routed database of the base run (5_route.odb: the base run's final report
+# and GDS are not needed on the way to sign-off), and writes 6_eco_repaired.odb of this variant, which
 # flow/eco_route.tcl routes into 6_1_fill.odb for the flow's final report and GDS steps. It repairs
-# only what would fail sign-off (the ECO_* margins in flow/backend.mk): a block that meets it keeps
-# its wires, and the route session then only puts the fill back.
+# only what would fail sign-off with the ECO_* margins of flow/backend.mk, which also cover the second
+# detailed route: a block that meets them keeps its wires, and the route session then only puts the
+# fill back.
 
 # The constraints are read from the project, not from the database, so that the ECO repairs against
 # the committed flow constraints even where they changed after the tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/5_route.odb
+read_db $::env(ECO_SOURCE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
 # The flow's extra hold uncertainty at the macro pins is for the steps before routing only.
@@ -65,23 +66,39 @@ foreach pin [concat [get_fanout -from [get_ports {det_* bm_ready ring_in_*}] -en
     dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
   }
 }
+# A leaf net: a clock net driven by a tree buffer that drives no other tree buffer (the ring_clk tree
+# is three levels deep, and its last level has no leaf names)
 set leaf_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ![[$load getMaster] isBlock] \
+        && ![string match clkload* [$load getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
       dict set leaf_nets [$net getName] $net
     }
   }
 }
 set moved_clock_nets {}
+# Leaves and mean late arrival at the slow corner of each clock
+set clock_leaves [dict create]
+set clock_mean [dict create]
 foreach clock_name {clk ring_clk} {
   set sum 0.0
   set count 0
-  set clock_leaves {}
+  dict set clock_leaves $clock_name {}
   dict for {name net} $leaf_nets {
     if {[string match *_$clock_name $name] && !($clock_name eq "clk" && [string match *_ring_clk $name])} {
-      lappend clock_leaves $net
+      dict lappend clock_leaves $clock_name $net
       foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
@@ -89,44 +106,70 @@ foreach clock_name {clk ring_clk} {
     }
   }
   if {$count == 0} {
+    utl::warn FLW 991 "$clock_name: no leaf buffer in its tree, so its port registers stay where the tree put them"
     continue
   }
-  set mean [expr {$sum / $count}]
-  utl::info FLW 953 [format "%s: mean arrival %.1f ps over %d sinks of %d leaves" $clock_name $mean $count [llength $clock_leaves]]
-  dict for {name clock_pin} $port_clock_pins {
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set old_net [$iterm getNet]
-    if {[lsearch -exact $clock_leaves $old_net] < 0} {
-      continue
-    }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {abs($arrival - $mean) <= 35.0} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    set best ""
-    foreach net $clock_leaves {
-      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $dbu} {
-        continue
-      }
-      set leaf_arrival [leaf_arrival $net]
-      if {$leaf_arrival ne "" && ($best eq "" || abs($leaf_arrival - $mean) < abs($best_arrival - $mean))} {
-        set best $net
-        set best_arrival $leaf_arrival
-      }
-    }
-    if {$best ne "" && $best ne $old_net && abs($best_arrival - $mean) < abs($arrival - $mean)} {
-      $iterm disconnect
-      $iterm connect $best
-      lappend moved_clock_nets $old_net $best
-      utl::info FLW 954 [format "%s: %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
-        [expr {$arrival - $mean}] [$old_net getName] [$best getName] [expr {$best_arrival - $mean}]]
-    } else {
-      utl::warn FLW 955 [format "%s: %.1f ps from the mean, no nearer leaf within 30 um" $name [expr {$arrival - $mean}]]
+  dict set clock_mean $clock_name [expr {$sum / $count}]
+  utl::info FLW 953 [format "%s: mean arrival %.1f ps over %d sinks of %d leaves" $clock_name \
+    [dict get $clock_mean $clock_name] $count [llength [dict get $clock_leaves $clock_name]]]
+}
+# One line for every port register: left on a net that is no leaf, kept within 35 ps, moved, or no
+# nearer leaf. (In run close-cnu2 ready_q was 8.7 ps from the mean and was kept without a line; the
+# 77 ps that the flow's report showed on its port path lie between its early arrival and the late
+# arrival at the reference register, and no leaf move changes that.)
+set port_registers 0
+set port_moves 0
+dict for {name clock_pin} $port_clock_pins {
+  incr port_registers
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set old_net [$iterm getNet]
+  set clock_name ""
+  dict for {candidate leaves} $clock_leaves {
+    if {[lsearch -exact $leaves $old_net] >= 0} {
+      set clock_name $candidate
     }
   }
+  if {$clock_name eq "" || ![dict exists $clock_mean $clock_name]} {
+    set driver [$old_net getFirstOutput]
+    utl::info FLW 992 [format "%s: on %s, driven by %s, which also drives tree buffers: left" $name \
+      [$old_net getName] [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]]
+    continue
+  }
+  set mean [dict get $clock_mean $clock_name]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {abs($arrival - $mean) <= 35.0} {
+    utl::info FLW 993 [format "%s: %.1f ps from the %s mean on %s: kept" $name [expr {$arrival - $mean}] \
+      $clock_name [$old_net getName]]
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  foreach net [dict get $clock_leaves $clock_name] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $dbu} {
+      continue
+    }
+    set leaf_arrival [leaf_arrival $net]
+    if {$leaf_arrival ne "" && ($best eq "" || abs($leaf_arrival - $mean) < abs($best_arrival - $mean))} {
+      set best $net
+      set best_arrival $leaf_arrival
+    }
+  }
+  if {$best ne "" && $best ne $old_net && abs($best_arrival - $mean) < abs($arrival - $mean)} {
+    $iterm disconnect
+    $iterm connect $best
+    lappend moved_clock_nets $old_net $best
+    incr port_moves
+    utl::info FLW 954 [format "%s: %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
+      [expr {$arrival - $mean}] [$old_net getName] [$best getName] [expr {$best_arrival - $mean}]]
+  } else {
+    utl::warn FLW 955 [format "%s: %.1f ps from the mean, no nearer leaf within 30 um" $name [expr {$arrival - $mean}]]
+  }
 }
+if {$port_registers == 0} {
+  utl::error FLW 994 "no port register found for the leaf step"
+}
+utl::info FLW 995 "$port_registers port registers considered, $port_moves moved"
 
 # Clock leaf buffers beside their sinks
 # In run grid-cnu2 the tree left a ring_clk leaf buffer 60 um from its nine port registers at the
@@ -212,7 +255,111 @@ foreach bterm [$block getBTerms] {
 }
 
 # Slew and capacitance, with the ECO's margins
+# Each pin above the margin is named with its driver and net first, and again if the repair leaves it.
+proc slew_pins {limit} {
+  set file_name $::env(REPORTS_DIR)/6_eco_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -digits 1 > $file_name
+  set_max_transition 320 [current_design]
+  set file [open $file_name]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set table 0
+  foreach line $lines {
+    if {[string match ---* $line]} {
+      set table 1
+    } elseif {$table && [string trim $line] ne ""} {
+      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s*(\(VIOLATED\))?\s*$} $line -> name lim slew slack]} {
+        utl::error FLW 998 "unparsed line in the slew report: $line"
+      }
+      lappend pins [list $name $slew]
+    }
+  }
+  return $pins
+}
+proc pin_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return "(port)"
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set names [lmap driver $drivers {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    format "%s (%s)" [$inst getName] [[$inst getMaster] getName]
+  }]
+  return "[join $names {, }] on [get_full_name $net]"
+}
+set slew_limit [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set slews_before [slew_pins $slew_limit]
+foreach entry $slews_before {
+  lassign $entry name slew
+  utl::info FLW 996 [format "slew %.1f ps at %s, driven by %s" $slew $name [pin_driver $name]]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# A driver whose pins repair_design left above the margin (in run close-cnu2 a BUFx3 on a long net
+# that it did not buffer) goes one drive strength up in its own family and threshold voltage, twice
+# at most; the legalization below makes room, and its nets are routed again.
+# A family that the flow placed although synthesis may not use it (the scan flops) may grow in the ECO.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc stronger_master {master} {
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem drive suffix vt]} {
+    return ""
+  }
+  set family_placed [dont_use [$master getName]]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$candidate getName] -> c_stem c_drive c_suffix c_vt] \
+        && $c_stem eq $stem && $c_vt eq $vt && $c_drive > $drive && ($family_placed || ![dont_use [$candidate getName]]) \
+        && ($best eq "" || $c_drive < $best_drive)} {
+        set best $candidate
+        set best_drive $c_drive
+      }
+    }
+  }
+  return $best
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [dict create]
+  foreach entry [slew_pins $slew_limit] {
+    lassign $entry name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {![dict exists $drivers [$inst getName]]} {
+        dict set drivers [$inst getName] [list $inst $name $slew]
+      }
+    }
+  }
+  dict for {inst_name entry} $drivers {
+    lassign $entry inst name slew
+    set master [$inst getMaster]
+    set stronger [stronger_master $master]
+    if {$stronger eq "" || [$master isBlock]} {
+      utl::warn FLW 979 [format "%s (%s) drives %s at %.1f ps and has no stronger cell" $inst_name [$master getName] $name $slew]
+      continue
+    }
+    $inst swapMaster $stronger
+    utl::info FLW 999 [format "%s: %s to %s for %s at %.1f ps" $inst_name [$master getName] [$stronger getName] $name $slew]
+  }
+}
+foreach entry [slew_pins $slew_limit] {
+  lassign $entry name slew
+  utl::warn FLW 997 [format "slew %.1f ps at %s after the repair, driven by %s" $slew $name [pin_driver $name]]
+}
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose

@@ -12,27 +12,25 @@ foreach net [$block getNets] {
 }
 utl::info FLW 956 "$open_nets nets without wires"
 
-# A small ECO keeps the wires of the untouched nets and the router adds the open ones. A large one
-# takes every signal wire out and routes from the guides, which global routing kept for the untouched
-# nets and redrew for the touched ones: in a trial on run grid-cnu2 (1,447 nets touched, 727 cells
-# legalized again) that kept the old wires, the first pass reached 1.9 million violations and 46 GB by
-# 30% of the die, and was stopped. In run close-cnu2, with 26 nets open and every other wire kept, the
-# router held 40 GB at 20% of its first pass (26 GB in the full route of that block) and was stopped
-# before it ran out of memory. ECO_ROUTE_KEEP_NETS in flow/backend.mk sets the bound, now 0.
+# Every ECO routes all signal wires again from the guides, which global routing kept for the untouched
+# nets and redrew for the touched ones. The router's first pass builds a worker for every clip of the
+# die, however few nets are open, and its memory grows with the clips done. No trial on this block
+# kept the other wires through the route (runs/eco-route-trials.rst): with all of them in view it
+# outgrew this machine's 48 GB, whether they kept their guides (run close-cnu2, 40 GB at a fifth of
+# the pass), lost them (22.6 GB at a tenth, at four threads as at eight) or were marked FIXED (22.5 GB
+# at a tenth); with only the wires near the open nets in view, memory followed a full route's, but
+# the pass met 1.27 million violations by its half. A full route costs about 70 minutes and moves every slack and slew, which the ECO's
+# margins in flow/backend.mk cover.
 if {$open_nets > 0} {
   remove_fillers
-  if {$open_nets > $::env(ECO_ROUTE_KEEP_NETS)} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    utl::info FLW 958 "$destroyed signal wires taken out ahead of the route from the guides"
-  } else {
-    utl::info FLW 959 "$open_nets open nets at most $::env(ECO_ROUTE_KEEP_NETS): the other wires stay"
   }
+  utl::info FLW 958 "$destroyed signal wires taken out ahead of the route from the guides"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -or_seed $::env(OR_SEED) -verbose 1
 }
