@@ -31,6 +31,8 @@ close-cnu2      2           global rt.  +0.0290  0        +0.0100   0        n/a
 close-cnu2      2           route       -0.0084  -0.0292  -0.0029   n/a      0      n/a
 close-cnu2      2           ECO route   -0.0062  -0.0062  +0.0024   n/a      0      n/a
 close-cnu2      2           sign-off    +0.0063  0        +0.0024   n/a      0      41,327
+clean-cnu2      2           global rt.  +0.0301  0        +0.0100   0        n/a    n/a
+clean-cnu2      2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -49,6 +51,11 @@ The ``eco-cnu2`` row is the flow's final report after the ECO on the
 its ``ECO route`` row the flow's final report after the ECO, and its
 ``sign-off`` row the whole run, which failed on two slew pins and one clock
 slew pin (``close-cnu2.rst``).
+
+The ``clean-cnu2`` rows come from one ``make signoff`` on a fresh clone at
+commit 258ecfd (record in ``clean-cnu2.rst``); its ``route`` row is the
+ECO's extraction of the routed block before its edits. The trials of an ECO
+route that keeps the untouched wires are in ``eco-route-trials.rst``.
 
 Areas include the 23,034 um2 of the 18 macros.
 

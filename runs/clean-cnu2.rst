@@ -1,0 +1,78 @@
+=====================================================
+clean-cnu2: one make signoff from a fresh clone of main
+=====================================================
+
+``make signoff`` ran once, as one invocation, from a fresh clone of main at
+commit 258ecfd with an empty ``build/``, on this machine (15 cores, 48 GB),
+with nothing memory-heavy beside it, from 01:03 on 2026-12-26. It is the
+first run of the flow with the leaf buffers for clock sinks after the tree
+(commit b853456) and the ECO that names every port register and slew pin
+and takes slew drivers one size up (commit 258ecfd), with the ECO margins
+of 15 ps setup, 4 ps hold and 15% slew.
+
+Synthesis and the floorplan gave the same netlist and floorplan database
+as run ``close-cnu2`` (equal SHA-1 of ``1_2_yosys.v`` and
+``2_floorplan.odb``). Global placement did not: ``3_3_place_gp.odb``
+differs from ``close-cnu2``'s with the same inputs and settings, so every
+later figure differs too. The cause was not looked for.
+
+Stages
+======
+
+=============================== ================= =================
+figure                          close-cnu2        clean-cnu2
+=============================== ================= =================
+synthesis                       11 min            5 min
+global placement                8 min             8 min
+tree step                       4 min             6.6 min (three corners)
+clock sinks at TT after the     n/a               worst 42.0 ps (a macro
+tree (placement parasitics)                       pin), none at 50 ps or
+                                                  more, none on a trunk
+                                                  net, no leaf buffer added
+hold buffers after the tree     3,585             1,150
+global route, runtime           46 min            65 min
+global route, slew buffers      2,121 (994 nets)  2,416 (1,105 nets)
+global route, setup repair      265 endpoints     205 endpoints
+global route, hold buffers      542               800
+global route, overflow          0                 0
+global route, WNS / hold        +29.0 / +10.0 ps  +30.1 / +10.0 ps
+detailed route                  65 min, 0         75 min, 0
+                                violations        violations
+=============================== ================= =================
+
+ECO repair
+==========
+
+On the extracted routed block the ECO read (``6_eco.rpt``)::
+
+    worst slack max -18.2
+    worst slack min -3.5
+    tns max -18.2
+
+Its new lines (``6_eco.log``): all 250 port registers kept within 35 ps of
+their clock's mean (clk 412.8 ps over 20,600 sinks of 1,764 leaves,
+ring_clk 116.2 ps over 108 sinks of 8 leaves), none moved. 56 pins above
+the 272 ps slew margin were named with their drivers; ``repair_design``
+buffered 26 nets (18 buffers), and 9 drivers went up one or two sizes
+(among them ``wire33551`` and ``wire34155``, BUFx16f to BUFx24, and
+``place19152``, BUFx6f to BUFx10). It left 12 pins above the margin, four
+of them over the 320 ps limit (one an output port; in run ``close-cnu2``
+sign-off's electrical check did not list ``scan_out[15]`` at 343 ps):
+
+==================== ========== ======================================
+pin                  slew (ps)  driver
+==================== ========== ======================================
+``place22527/A``     354.3      ``wire33551``, BUFx24, strongest of its
+                                family
+``scan_out[0]``      350.8      output port
+``_130257_/B2``      334.1      ``wire34155``, BUFx24
+``_129444_/B2``      333.5      ``wire34155``, BUFx24
+==================== ========== ======================================
+
+These nets are long: the strongest buffer does not bring their far loads
+under the limit, and ``repair_design`` did not buffer them. The flow now
+splits such a net with a buffer halfway to its loads (commit after
+258ecfd, not in this run). Repair then fixed 5 setup endpoints (2 VT
+swaps, 3 pin swaps) and 31 hold endpoints (31 buffers); 126 nets were
+opened, and the ECO routed every wire again (123,138 wires taken out, 131
+nets open; 66.7 min, 41.6 GB peak, 0 violations).
