@@ -38,6 +38,8 @@ export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 4
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 5
+# Buffer that flow/eco.tcl puts halfway along a net still over the slew margin behind its strongest driver
+export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_R
 # Percent below the 320 ps slew limit above which flow/eco_swap.tcl swaps a net's driver to SLVT. The
 # ECO route moves every wire again; in run close-cnu2 sign-off then read two pins at 333 and 339 ps.
 export ECO_SWAP_SLEW_MARGIN = 10

@@ -349,11 +349,62 @@ for {set round 1} {$round <= 2} {incr round} {
     set master [$inst getMaster]
     set stronger [stronger_master $master]
     if {$stronger eq "" || [$master isBlock]} {
-      utl::warn FLW 979 [format "%s (%s) drives %s at %.1f ps and has no stronger cell" $inst_name [$master getName] $name $slew]
+      utl::warn FLW 968 [format "%s (%s) drives %s at %.1f ps and has no stronger cell" $inst_name [$master getName] $name $slew]
       continue
     }
     $inst swapMaster $stronger
     utl::info FLW 999 [format "%s: %s to %s for %s at %.1f ps" $inst_name [$master getName] [$stronger getName] $name $slew]
+  }
+}
+# A net that is still above the margin behind the strongest buffer or inverter of its family is long:
+# in run clean-cnu2 a BUFx24 drove place22527/A at 354 ps. Its loads above the margin go behind a
+# buffer halfway between the driver and the middle of those loads, once: the timer keeps the old
+# net's extracted parasitics after the split, so a second look at the driver's net would mislead.
+# (A weak logic driver with a buffer already on its output is left to the named list below.)
+set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+set splits 0
+for {set round 1} {$round <= 1} {incr round} {
+  set nets [dict create]
+  foreach entry [slew_pins $slew_limit] {
+    lassign $entry name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {[stronger_master [$inst getMaster]] ne "" || $lib_cell eq "" \
+      || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+      continue
+    }
+    dict lappend nets [get_full_name $net] [list $pin $name $slew $inst]
+  }
+  dict for {net_name loads} $nets {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    set names {}
+    foreach load $loads {
+      lassign $load pin name slew inst
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+      lappend names [format "%s (%.1f ps)" $name $slew]
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    incr splits
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$splits -net_name eco_split_net_$splits
+    utl::info FLW 969 [format "eco_split_%d at (%.1f, %.1f) um on %s, driven by %s, for %s" $splits $x $y \
+      $net_name [$inst getName] [join $names {, }]]
   }
 }
 foreach entry [slew_pins $slew_limit] {
