@@ -76,3 +76,19 @@ splits such a net with a buffer halfway to its loads (commit after
 swaps, 3 pin swaps) and 31 hold endpoints (31 buffers); 126 nets were
 opened, and the ECO routed every wire again (123,138 wires taken out, 131
 nets open; 66.7 min, 41.6 GB peak, 0 violations).
+
+After the ECO
+=============
+
+The flow's final report on the ECO's routed block (``6_timing.rpt``)::
+
+    worst slack max 0.6
+    tns max 0.0
+    worst slack min 4.3
+
+``make eco-swap`` then found five pins above 288 ps on the routed wires and
+swapped one driver (``wire34155``, BUFx24 to its SLVT twin). Pins over the
+320 ps limit after it, in the flow's view: ``scan_out[0]`` 342.5 ps (a
+port), ``_130257_/B2`` 331.1 ps and ``_129444_/B2`` 330.6 ps (both on
+``wire34155``'s net, which the split step of commit 6145247 buffers).
+``place22527/A`` came under 288 ps with the new route.
