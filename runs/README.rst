@@ -33,6 +33,8 @@ close-cnu2      2           ECO route   -0.0062  -0.0062  +0.0024   n/a      0  
 close-cnu2      2           sign-off    +0.0063  0        +0.0024   n/a      0      41,327
 clean-cnu2      2           global rt.  +0.0301  0        +0.0100   0        n/a    n/a
 clean-cnu2      2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
+clean-cnu2      2           ECO route   +0.0006  0        +0.0043   n/a      0      n/a
+clean-cnu2      2           sign-off    +0.0006  0        +0.0041   n/a      0      41,334
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts

@@ -92,3 +92,31 @@ swapped one driver (``wire34155``, BUFx24 to its SLVT twin). Pins over the
 port), ``_130257_/B2`` 331.1 ps and ``_129444_/B2`` 330.6 ps (both on
 ``wire34155``'s net, which the split step of commit 6145247 buffers).
 ``place22527/A`` came under 288 ps with the new route.
+
+Whole sign-off run
+==================
+
+``make signoff`` then built and checked the views (``views-check`` PASS in
+every stage) and ran ``signoff run signoff/nbldpc.toml -D variant=eco -j
+14 --out build/signoff/full`` on the ECO's database, alone, in about 56
+minutes (the clone has no ``../shared/lock``, so ``lock`` was not
+applicable there; it passes in the project's own checkout)::
+
+    figures: ... cell_area_um2=18300 wire_length_um=1.3669e+06 power_mw=178.78 period_ns=1 setup_slack_ns=0.000643 hold_slack_ns=0.004068 ...
+    SIGNOFF FAIL nbldpc (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- ``clocks``: 24 of 25; the one failure is that nothing failed under the
+  pending clock-slew row (``remove the row``). Clock slew at TT is met; the
+  row is removed.
+- ``electrical``: open, 10 of 19; 2 pins over in every mode and corner,
+  ``_130257_/B2`` 329.6 ps and ``_129444_/B2`` 329.1 ps at SS (331.1 ps at
+  FF), both on ``wire34155``'s net. ``scan_out[0]`` (342.5 ps in the flow's
+  view) is not among them.
+- ``slack`` 54 of 54 (setup +0.64 ps, hold +4.07 ps), ``rtl`` 7 of 7,
+  ``routing``, ``drc``, ``lvs``, ``gatesim``, ``mutants``, ``ir``,
+  ``record`` and the rest passed.
+
+``make signoff`` stopped at the failing run, so ``make checks`` did not
+run; the sign-off figures were not recorded into ``runs/signoff.csv``
+(``make signoff`` runs without ``--record``), and no routed picture of this
+run was made.
