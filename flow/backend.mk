@@ -28,13 +28,21 @@ export CAP_MARGIN = 20
 # flops. The macro pins, which lost 20 ps at FF in run grid-cnu2, get 15 ps more in the flow SDC: a
 # margin of 25 here found 17,453 hold endpoints after the tree, nearly every scan input among them.
 export HOLD_SLACK_MARGIN = 10
-# The ECO stage repairs only what would fail sign-off, with room for the step from the flow's extraction
-# to sign-off's (sign-off read setup 4.2 ps worse than the flow in run eco-cnu2) and for the second
-# detailed route, which moves every wire (flow/eco_route.tcl). In run close-cnu2, with margins of 5 ps
-# and 5%, that route took the worst port path from +7.1 ps to -6.2 ps in the flow's report and two
-# slews from under 304 ps to 333 and 339 ps against the 320 ps limit (10% or more), so the setup
-# and slew margins are 15. Units are ps and percent.
-export ECO_SETUP_MARGIN = 15
+# The ECO stage repairs only what would fail sign-off, with room for the second detailed route, which
+# moves every wire (flow/eco_route.tcl), and for the step from the flow's extraction to sign-off's.
+# Units are ps and percent.
+# Setup: the second route cost the worst path 13.3 ps in run close-cnu2 (+7.1 to -6.2 ps in the
+# flow's report) and 14.6 ps in run clean-cnu2 (+15.2 ps at the end of the repair to +0.64 ps at
+# sign-off, which read the flow's own figure within 0.1 ps). To end at +6.3 ps or better (close-cnu2's
+# result) after a loss as large as the larger one takes 14.6 + 6.3 = 20.9 ps; 25 ps leaves room for a
+# third loss of up to 18.7 ps, 28% more than the larger one.
+# Hold: the repair ended at +4.04 ps in run clean-cnu2 and sign-off read +4.07 ps, so the route did
+# not move it; 4 ps stays.
+# Slew: in run close-cnu2, with a 5% margin (304 ps), the route took two pins from under 304 ps to 333
+# and 339 ps, 11.5% or more. In run clean-cnu2, with 15% (272 ps), no pin that the repair left under
+# 272 ps came out over the limit (the two that did were at 334 ps before the route, left over behind a
+# BUFx24, which the split step below now answers). 15% allows 17.6% of growth, so it stays.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 4
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 5

@@ -291,12 +291,60 @@ proc pin_driver {name} {
   }]
   return "[join $names {, }] on [get_full_name $net]"
 }
+# Output ports
+# A scan chain's last register drives its scan_out port from wherever the chain ends, through a
+# buffer that need not lie near the pin: in run clean-cnu2 scan_out[0] read 351 ps with the 10 fF port
+# load of the environment constraints (the load of the integration notes), and the slew steps below
+# size and split only cells. So each output above the slew margin gets a buffer beside its pin, which
+# then drives the port alone; the wire to it becomes a net of the block, which repair_design sees.
+proc output_buffers {block dbu slews} {
+  set out_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+  set count 0
+  foreach entry $slews {
+    lassign $entry name slew
+    set bterm [$block findBTerm $name]
+    if {[get_pins -quiet $name] ne "" || $bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 986 "output [$bterm getName] has no driving cell"
+    }
+    set inst [$driver getInst]
+    lassign [$bterm getFirstPinLocation] ok x y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set port [get_ports -quiet [$bterm getName]]
+    if {[llength $port] != 1} {
+      utl::error FLW 987 "output [$bterm getName] not found by the timer"
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $out_buffer -load_pins $port \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_out_$name -net_name eco_out_net_$name
+    incr count
+    utl::info FLW 988 [format "output buffer on %s at %.1f ps, driven by %s (%s) %.1f um away, %d other loads" \
+      [$bterm getName] $slew [$inst getName] [[$inst getMaster] getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
+  }
+  utl::info FLW 989 "$count output buffers"
+}
+
 set slew_limit [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set slews_before [slew_pins $slew_limit]
 foreach entry $slews_before {
   lassign $entry name slew
   utl::info FLW 996 [format "slew %.1f ps at %s, driven by %s" $slew $name [pin_driver $name]]
 }
+output_buffers $block $dbu $slews_before
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
 # A driver whose pins repair_design left above the margin (in run close-cnu2 a BUFx3 on a long net

@@ -124,12 +124,17 @@ macro-placement:
 
 # Full rebuild from a clean tree through the timing ECO, then the views, sign-off and the project
 # checks, all on the ECO's database. The ECO reads the routed database, so the base run's own final
-# report and GDS (make final) are left out.
+# report and GDS (make final) are left out. Sign-off records its figures into runs/signoff.csv
+# (committed after a run that moves them). The project checks run whatever sign-off's verdict, and
+# the target fails at the end if either failed.
 signoff: clean
 	$(MAKE) synth floorplan place cts route eco
 	$(MAKE) views FINAL_VARIANT=eco
-	signoff run signoff/nbldpc.toml -D variant=eco -j 14 --out build/signoff/full
-	$(MAKE) checks FINAL_VARIANT=eco
+	@status=0; \
+	signoff run signoff/nbldpc.toml -D variant=eco -j 14 --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: sign-off or the project checks failed"; fi; \
+	exit $$status
 
 # Worst five setup paths of func and mbist at SS and hold paths of every mode at FF, one OpenROAD session
 # a mode and corner, since delays mix with several corners loaded. WORST_PATHS_SIGNOFF names a sign-off
