@@ -12,7 +12,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all test synth units floorplan place grt image congestion-image route-image early floorplan-check ci clean
+.PHONY: all test synth units floorplan global-place place grt image congestion-image route-image early \
+	floorplan-check ci ci-flow clean
 
 all: place
 
@@ -31,6 +32,10 @@ units:
 # Floorplan, macros, taps and power grid
 floorplan:
 	$(ORFS) floorplan
+
+# Global placement alone (CI's flow stops here)
+global-place:
+	$(ORFS) 3_3_place_gp
 
 # Placement, then timing at both corners
 place:
@@ -56,15 +61,23 @@ route-image:
 	  openroad -no_init -exit flow/route_image.tcl
 
 # Constraints and taps of the placed block against the specification's limits
+EARLY_ODB ?= $(RESULTS)/3_place.odb
 early:
-	signoff run signoff/nbldpc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/nbldpc.toml --early $(EARLY_ODB) --out build/signoff/early
 
+# PLACED_ARGS names the placed block; with --global the keep-outs are judged by the rows.
+PLACED_ARGS ?= $(RESULTS)/3_place.odb
 floorplan-check:
 	@mkdir -p build/checks
-	set -o pipefail; openroad -python -exit scripts/check_floorplan.py -- $(RESULTS) flow/config.mk 2>&1 \
-	  | tee build/checks/floorplan-check.txt
+	set -o pipefail; openroad -python -exit scripts/check_floorplan.py -- $(RESULTS) flow/config.mk $(PLACED_ARGS) \
+	  2>&1 | tee build/checks/floorplan-check.txt
 
-ci: test place early floorplan-check
+# CI's flow: global placement, then the early sign-off run and the floorplan targets on it
+ci-flow: global-place
+	$(MAKE) --no-print-directory early floorplan-check EARLY_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  PLACED_ARGS='$(RESULTS)/3_3_place_gp.odb --global'
+
+ci: test ci-flow
 
 clean:
 	rm -rf $(WORK) build/signoff

@@ -1,8 +1,9 @@
 """Hold the floorplan and the placed block to the floorplan targets of the design specification.
 
-Run as `openroad -python -exit scripts/check_floorplan.py -- RESULTS_DIR CONFIG`. It reads the flow's
-settings from CONFIG and the databases 2_floorplan.odb and 3_place.odb from RESULTS_DIR, prints one line
-per check and exits non-zero if any check fails or cannot run.
+Run as `openroad -python -exit scripts/check_floorplan.py -- RESULTS_DIR CONFIG [PLACED_DB [--global]]`.
+It reads the flow's settings from CONFIG, 2_floorplan.odb from RESULTS_DIR and the placed block from
+PLACED_DB (3_place.odb in RESULTS_DIR by default; --global for a global placement), prints one line per
+check and exits non-zero if any check fails or cannot run.
 """
 
 import os
@@ -134,7 +135,7 @@ def pin_centre(inst, prefix):
     return sum(xs) / len(xs), sum(ys) / len(ys)
 
 
-def check_macros(block, macros, settings):
+def check_macros(block, macros, settings, global_placement):
     expected = [("message_bank", i) for i in range(8)] + [("channel_bank", i) for i in range(8)] \
         + [("output_slot", i) for i in range(2)]
     missing = [f"{kind}_{index}" for kind, index in expected if (kind, index) not in macros]
@@ -211,6 +212,15 @@ def check_macros(block, macros, settings):
     for inst in macros.values():
         box = inst.getBBox()
         keep_outs.append((box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
+    # Global placement ignores the rows, so there we judge the rows that legalization will use.
+    if global_placement:
+        rows = [row for row in block.getRows()
+                if any(overlap((row.getBBox().xMin(), row.getBBox().yMin(), row.getBBox().xMax(),
+                                row.getBBox().yMax()), k) for k in keep_outs)]
+        check("keep-outs", not rows, f"{len(rows)} of {len(block.getRows())} rows inside a "
+              f"{microns(block, halo_x)} um macro halo (global placement, so rows and not cells)"
+              + (f", e.g. {[row.getName() for row in rows[:3]]}" if rows else ""))
+        return
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
                  and any(overlap(box_of(inst), k) for k in keep_outs)]
@@ -288,16 +298,19 @@ def main():
     args = sys.argv[1:]
     if args and args[0] == "--":
         args = args[1:]
-    if len(args) != 2:
-        raise SystemExit("usage: check_floorplan.py RESULTS_DIR CONFIG")
-    results_dir, config = args
+    global_placement = "--global" in args
+    args = [arg for arg in args if arg != "--global"]
+    if len(args) not in (2, 3):
+        raise SystemExit("usage: check_floorplan.py RESULTS_DIR CONFIG [PLACED_DB [--global]]")
+    results_dir, config = args[:2]
+    placed_path = args[2] if len(args) == 3 else f"{results_dir}/3_place.odb"
     settings = read_settings(config)
 
     floorplan = read_block(f"{results_dir}/2_floorplan.odb")
     check_utilization(floorplan, settings)
 
-    placed = read_block(f"{results_dir}/3_place.odb")
-    check_macros(placed, find_macros(placed), settings)
+    placed = read_block(placed_path)
+    check_macros(placed, find_macros(placed), settings, global_placement)
     check_pins(placed)
     check_layers(placed, settings)
     check_threshold_voltage(placed)
