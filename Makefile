@@ -12,7 +12,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all test synth units floorplan global-place place grt image congestion-image route-image early \
+.PHONY: all test synth units floorplan global-place place grt image congestion-image route-image unit-image early \
 	floorplan-check ci ci-flow clean
 
 all: place
@@ -59,6 +59,13 @@ congestion-image:
 route-image:
 	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/route_image.tcl
+
+# Placed cells shaded by unit, on the ECO's final database unless IMAGE_DB is given (IMAGE_RUN titles it)
+unit-image: IMAGE_DB ?= $(WORK)/results/asap7/nbldpc/eco/6_final.odb
+unit-image: IMAGE_FILE ?= $(WORK)/reports/asap7/nbldpc/eco/6_final_units.png
+unit-image:
+	mkdir -p $(dir $(IMAGE_FILE))
+	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_RUN=$(IMAGE_RUN) openroad -python -exit scripts/unit_image.py
 
 # Constraints and taps of the placed block against the specification's limits
 EARLY_ODB ?= $(RESULTS)/3_place.odb
