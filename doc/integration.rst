@@ -161,6 +161,14 @@ and an on-chip variation of 5% on cells and wires (10% on the macros, whose
 views are typical only). The timing models are written without the driving
 cell, so that the top applies its own drivers.
 
+The flow holds every pin to the 320 ps slew limit with these loads, the
+output ports included. Sign-off's electrical check reads the same 10 fF but
+takes its limits from the Liberty pins, so it does not judge a port. A scan
+chain ends wherever its last register lies, so the ECO gives an output above
+its slew margin a ``BUFx4_ASAP7_75t_R`` beside the pin, which then drives the
+port alone (``eco_out_*``). In run ``clean-cnu2``, before this step existed,
+``scan_out[0]`` read 342.5 ps at the port, driven from 154 um away.
+
 Pin order
 =========
 
