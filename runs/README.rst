@@ -35,6 +35,9 @@ clean-cnu2      2           global rt.  +0.0301  0        +0.0100   0        n/a
 clean-cnu2      2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
 clean-cnu2      2           ECO route   +0.0006  0        +0.0043   n/a      0      n/a
 clean-cnu2      2           sign-off    +0.0006  0        +0.0041   n/a      0      41,334
+release-cnu2    2           global rt.  +0.0301  0        +0.0100   0        n/a    n/a
+release-cnu2    2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
+release-cnu2    2           ECO route   +0.0046  0        +0.0034   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -58,6 +61,12 @@ The ``clean-cnu2`` rows come from one ``make signoff`` on a fresh clone at
 commit 258ecfd (record in ``clean-cnu2.rst``); its ``route`` row is the
 ECO's extraction of the routed block before its edits. The trials of an ECO
 route that keeps the untouched wires are in ``eco-route-trials.rst``.
+
+The ``release-cnu2`` rows come from the release run, one ``make signoff``
+on a fresh clone at commit ace08a7 (record in ``release-cnu2.rst``). It
+rebuilt ``clean-cnu2``'s block exactly through the detailed route, so its
+first two rows equal that run's. ``placement-repeatability.rst`` and
+``estimate-vs-extraction.rst`` are studies on ``clean-cnu2``'s databases.
 
 Areas include the 23,034 um2 of the 18 macros.
 
