@@ -38,6 +38,7 @@ clean-cnu2      2           sign-off    +0.0006  0        +0.0041   n/a      0  
 release-cnu2    2           global rt.  +0.0301  0        +0.0100   0        n/a    n/a
 release-cnu2    2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
 release-cnu2    2           ECO route   +0.0046  0        +0.0034   n/a      0      n/a
+release-cnu2    2           sign-off    +0.0046  0        +0.0025   n/a      0      41,335
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
