@@ -211,3 +211,15 @@ Not done or not met
   made with that fault; sign-off's constraints do not have it.
 - The worst paths above were read on the flow's extraction, not on
   sign-off's parasitics.
+
+Release run
+===========
+
+``signoff run signoff/nbldpc.toml -D variant=eco -j 14 --release`` ran on
+the same build from 14:20, after ``make signoff`` had ended, for 52
+minutes::
+
+    SIGNOFF PASS nbldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=18301 wire_length_um=1.3664e+06 power_mw=178.79 period_ns=1 setup_slack_ns=0.00463 hold_slack_ns=0.002461 ...
+
+``record`` passed 18 of 18 against the figures the whole run had written.
