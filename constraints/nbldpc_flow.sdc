@@ -34,3 +34,8 @@ if {[llength $macro_clock_pins] != 20} {
   error "flow constraints: [llength $macro_clock_pins] macro clock pins found, 20 expected"
 }
 set_clock_uncertainty -hold 23 $macro_clock_pins
+# A pin's uncertainty replaces its clock's for setup as well as hold: with the hold value alone, the
+# setup checks at the macro pins read no uncertainty, and placement, the tree step and global route
+# timed every macro data pin 30 ps easier than the ECO and sign-off do (runs/estimate-vs-extraction.rst,
+# run clean-cnu2). So the pins carry the clock's 30 ps setup uncertainty (nbldpc_func.sdc) as well.
+set_clock_uncertainty -setup 30 $macro_clock_pins

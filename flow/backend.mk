@@ -17,8 +17,11 @@ export CLOCK_SINK_SLEW_WINDOW = 10
 # The margins cover the step from the global-route estimate to the routed, extracted block, so that
 # the ECO stage has nothing left to mend (any ECO edit costs a second detailed route of about two hours).
 # Units are ps. In run grid-cnu2 setup lost 34 ps from global route to extraction on its worst path
-# (7 ps in spread-cnu2), with 10 ps of margin.
-export SETUP_SLACK_MARGIN = 30
+# (7 ps in spread-cnu2), with 10 ps of margin. In run clean-cnu2 the stage ended at +30.1 ps with 30 ps
+# and the extraction read -18.2 ps; with the layer capacitance of flow/layer_rc.tcl the estimate's
+# error on that path fell from 54 to 44 ps, and its 10% tail to -10.6 ps. 40 ps, with the long nets
+# buffered (GRT_MAX_WIRE_LENGTH), aims to leave the extraction above the ECO's 5 ps setup trigger.
+export SETUP_SLACK_MARGIN = 40
 # Percent below the Liberty limits. The first routed block broke the 320 ps slew limit at 305 pins.
 # In run grid-cnu2, 15 two-pin nets that met 80% of the limit at global route read up to 346 ps
 # (35% more) once routed; 30% below the limit leaves them under it.
@@ -28,8 +31,14 @@ export CAP_MARGIN = 20
 # flops. The macro pins, which lost 20 ps at FF in run grid-cnu2, get 15 ps more in the flow SDC: a
 # margin of 25 here found 17,453 hold endpoints after the tree, nearly every scan input among them.
 export HOLD_SLACK_MARGIN = 10
-# The ECO stage repairs only what would fail sign-off, with room for the second detailed route, which
-# moves every wire (flow/eco_route.tcl), and for the step from the flow's extraction to sign-off's.
+# Hold at global route (flow/grt_layers.tcl). In run clean-cnu2 hold left the stage at +10.0 ps and the
+# extraction read -3.5 ps, a loss of 13.5 ps; 16 ps covers it and the ECO's 2 ps hold trigger.
+export GRT_HOLD_SLACK_MARGIN = 16
+# Longest wire (um) that repair_design leaves unbuffered at global route (flow/grt_layers.tcl)
+export GRT_MAX_WIRE_LENGTH = 150
+# Where it repairs (see the triggers below), the ECO stage repairs to these margins, with room for the
+# second detailed route, which moves every wire (flow/eco_route.tcl), and for the step from the flow's
+# extraction to sign-off's.
 # Units are ps and percent.
 # Setup: the second route cost the worst path 13.3 ps in run close-cnu2 (+7.1 to -6.2 ps in the
 # flow's report) and 14.6 ps in run clean-cnu2 (+15.2 ps at the end of the repair to +0.64 ps at
@@ -51,11 +60,20 @@ export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_R
 # Percent below the 320 ps slew limit above which flow/eco_swap.tcl swaps a net's driver to SLVT. The
 # ECO route moves every wire again; in run close-cnu2 sign-off then read two pins at 333 and 339 ps.
 export ECO_SWAP_SLEW_MARGIN = 10
+# The ECO edits the block only where it comes within these triggers of failing sign-off (flow/eco.tcl):
+# a block inside them keeps its first route, and sign-off reads it as the flow's extraction does
+# (setup within 0.1 ps in runs clean-cnu2 and release-cnu2, hold within 1.0 ps). Units are ps and
+# percent below the 320 ps slew limit (288 ps, the level of flow/eco_swap.tcl).
+export ECO_SETUP_TRIGGER = 5
+export ECO_HOLD_TRIGGER = 2
+export ECO_SLEW_TRIGGER = 10
 export TNS_END_PERCENT = 100
 
 # Global route
 # Less of M2 and M3 for the global router, so that detailed routing keeps room for pin access
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+# Slew repair again after the stage's timing repair
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 # The kit has no antenna rules, so repair would only add work.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

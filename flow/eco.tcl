@@ -338,158 +338,182 @@ proc output_buffers {block dbu slews} {
   utl::info FLW 989 "$count output buffers"
 }
 
+# Whether to repair
+# Any edit below costs a second full detailed route (flow/eco_route.tcl), which cost the worst setup
+# path 13.3, 14.6 and 20.8 ps in runs close-cnu2, clean-cnu2 and release-cnu2, and moves every slew.
+# So the ECO edits only a block that comes within its triggers of failing sign-off (ECO_*_TRIGGER in
+# flow/backend.mk), and then repairs it to the ECO_* margins, which cover that route. A block inside
+# the triggers keeps its wires, and the route session only puts the fill back.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set trigger_slew [expr {320.0 * (100 - $::env(ECO_SLEW_TRIGGER)) / 100.0}]
+set trigger_slews [slew_pins $trigger_slew]
+set cap_violations [sta::max_capacitance_violation_count]
+utl::info FLW 913 [format "setup %.2f ps (trigger %s), hold %.2f ps (trigger %s), %d pins above %.1f ps, %d capacitance violations" \
+  $worst_setup $::env(ECO_SETUP_TRIGGER) $worst_hold $::env(ECO_HOLD_TRIGGER) [llength $trigger_slews] $trigger_slew \
+  $cap_violations]
+set repair [expr {$worst_setup < $::env(ECO_SETUP_TRIGGER) || $worst_hold < $::env(ECO_HOLD_TRIGGER) \
+  || [llength $trigger_slews] > 0 || $cap_violations > 0}]
+if {$repair} {
+  utl::info FLW 990 "the block is within the ECO's triggers of failing sign-off: repair to the ECO's margins"
+} else {
+  utl::info FLW 990 "the block meets the ECO's triggers: no slew, setup or hold repair"
+}
+
 set slew_limit [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set slews_before [slew_pins $slew_limit]
 foreach entry $slews_before {
   lassign $entry name slew
   utl::info FLW 996 [format "slew %.1f ps at %s, driven by %s" $slew $name [pin_driver $name]]
 }
-output_buffers $block $dbu $slews_before
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+if {$repair} {
+  output_buffers $block $dbu $slews_before
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# A driver whose pins repair_design left above the margin (in run close-cnu2 a BUFx3 on a long net
-# that it did not buffer) goes one drive strength up in its own family and threshold voltage, twice
-# at most; the legalization below makes room, and its nets are routed again.
-# A family that the flow placed although synthesis may not use it (the scan flops) may grow in the ECO.
-proc dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc stronger_master {master} {
-  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem drive suffix vt]} {
-    return ""
-  }
-  set family_placed [dont_use [$master getName]]
-  set best ""
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$candidate getName] -> c_stem c_drive c_suffix c_vt] \
-        && $c_stem eq $stem && $c_vt eq $vt && $c_drive > $drive && ($family_placed || ![dont_use [$candidate getName]]) \
-        && ($best eq "" || $c_drive < $best_drive)} {
-        set best $candidate
-        set best_drive $c_drive
+  # A driver whose pins repair_design left above the margin (in run close-cnu2 a BUFx3 on a long net
+  # that it did not buffer) goes one drive strength up in its own family and threshold voltage, twice
+  # at most; the legalization below makes room, and its nets are routed again.
+  # A family that the flow placed although synthesis may not use it (the scan flops) may grow in the ECO.
+  proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        return 1
       }
     }
+    return 0
   }
-  return $best
-}
-for {set round 1} {$round <= 2} {incr round} {
-  set drivers [dict create]
-  foreach entry [slew_pins $slew_limit] {
-    lassign $entry name slew
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
+  proc stronger_master {master} {
+    if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem drive suffix vt]} {
+      return ""
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set family_placed [dont_use [$master getName]]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$candidate getName] -> c_stem c_drive c_suffix c_vt] \
+          && $c_stem eq $stem && $c_vt eq $vt && $c_drive > $drive && ($family_placed || ![dont_use [$candidate getName]]) \
+          && ($best eq "" || $c_drive < $best_drive)} {
+          set best $candidate
+          set best_drive $c_drive
+        }
+      }
+    }
+    return $best
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers [dict create]
+    foreach entry [slew_pins $slew_limit] {
+      lassign $entry name slew
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {![dict exists $drivers [$inst getName]]} {
+          dict set drivers [$inst getName] [list $inst $name $slew]
+        }
+      }
+    }
+    dict for {inst_name entry} $drivers {
+      lassign $entry inst name slew
+      set master [$inst getMaster]
+      set stronger [stronger_master $master]
+      if {$stronger eq "" || [$master isBlock]} {
+        utl::warn FLW 968 [format "%s (%s) drives %s at %.1f ps and has no stronger cell" $inst_name [$master getName] $name $slew]
+        continue
+      }
+      $inst swapMaster $stronger
+      utl::info FLW 999 [format "%s: %s to %s for %s at %.1f ps" $inst_name [$master getName] [$stronger getName] $name $slew]
+    }
+  }
+  # A net that is still above the margin behind the strongest buffer or inverter of its family is long:
+  # in run clean-cnu2 a BUFx24 drove place22527/A at 354 ps. Its loads above the margin go behind a
+  # buffer halfway between the driver and the middle of those loads, once: the timer keeps the old
+  # net's extracted parasitics after the split, so a second look at the driver's net would mislead.
+  # (A weak logic driver with a buffer already on its output is left to the named list below.)
+  set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+  set splits 0
+  for {set round 1} {$round <= 1} {incr round} {
+    set nets [dict create]
+    foreach entry [slew_pins $slew_limit] {
+      lassign $entry name slew
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} {
+        continue
+      }
       set inst [[sta::sta_to_db_pin $driver] getInst]
-      if {![dict exists $drivers [$inst getName]]} {
-        dict set drivers [$inst getName] [list $inst $name $slew]
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {[stronger_master [$inst getMaster]] ne "" || $lib_cell eq "" \
+        || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        continue
       }
+      dict lappend nets [get_full_name $net] [list $pin $name $slew $inst]
+    }
+    dict for {net_name loads} $nets {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      set names {}
+      foreach load $loads {
+        lassign $load pin name slew inst
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $pin
+        lappend names [format "%s (%.1f ps)" $name $slew]
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+      incr splits
+      insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_split_$splits -net_name eco_split_net_$splits
+      utl::info FLW 969 [format "eco_split_%d at (%.1f, %.1f) um on %s, driven by %s, for %s" $splits $x $y \
+        $net_name [$inst getName] [join $names {, }]]
     }
   }
-  dict for {inst_name entry} $drivers {
-    lassign $entry inst name slew
-    set master [$inst getMaster]
-    set stronger [stronger_master $master]
-    if {$stronger eq "" || [$master isBlock]} {
-      utl::warn FLW 968 [format "%s (%s) drives %s at %.1f ps and has no stronger cell" $inst_name [$master getName] $name $slew]
-      continue
-    }
-    $inst swapMaster $stronger
-    utl::info FLW 999 [format "%s: %s to %s for %s at %.1f ps" $inst_name [$master getName] [$stronger getName] $name $slew]
-  }
-}
-# A net that is still above the margin behind the strongest buffer or inverter of its family is long:
-# in run clean-cnu2 a BUFx24 drove place22527/A at 354 ps. Its loads above the margin go behind a
-# buffer halfway between the driver and the middle of those loads, once: the timer keeps the old
-# net's extracted parasitics after the split, so a second look at the driver's net would mislead.
-# (A weak logic driver with a buffer already on its output is left to the named list below.)
-set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
-set splits 0
-for {set round 1} {$round <= 1} {incr round} {
-  set nets [dict create]
   foreach entry [slew_pins $slew_limit] {
     lassign $entry name slew
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} {
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {[stronger_master [$inst getMaster]] ne "" || $lib_cell eq "" \
-      || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-      continue
-    }
-    dict lappend nets [get_full_name $net] [list $pin $name $slew $inst]
+    utl::warn FLW 997 [format "slew %.1f ps at %s after the repair, driven by %s" $slew $name [pin_driver $name]]
   }
-  dict for {net_name loads} $nets {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    set names {}
-    foreach load $loads {
-      lassign $load pin name slew inst
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins $pin
-      lappend names [format "%s (%.1f ps)" $name $slew]
-    }
-    lassign [$inst getLocation] driver_x driver_y
-    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-    incr splits
-    insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_split_$splits -net_name eco_split_net_$splits
-    utl::info FLW 969 [format "eco_split_%d at (%.1f, %.1f) um on %s, driven by %s, for %s" $splits $x $y \
-      $net_name [$inst getName] [join $names {, }]]
-  }
-}
-foreach entry [slew_pins $slew_limit] {
-  lassign $entry name slew
-  utl::warn FLW 997 [format "slew %.1f ps at %s after the repair, driven by %s" $slew $name [pin_driver $name]]
-}
 
-# Setup and hold repair
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # Setup and hold repair
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
-# repair_timing can stop with a few hold endpoints left (RSZ-0064), so each one left gets delay cells
-# in front of it, one at a time, up to three.
-set delay_cell [lindex [get_lib_cells */$::env(HOLD_BUF_CELL)] 0]
-set margin $::env(ECO_HOLD_MARGIN)
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-  set endpoints [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "" && $iterm ne "NULL"} {
-      dict set endpoints [get_full_name $pin] [list $pin $iterm]
+  # repair_timing can stop with a few hold endpoints left (RSZ-0064), so each one left gets delay cells
+  # in front of it, one at a time, up to three.
+  set delay_cell [lindex [get_lib_cells */$::env(HOLD_BUF_CELL)] 0]
+  set margin $::env(ECO_HOLD_MARGIN)
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "" && $iterm ne "NULL"} {
+        dict set endpoints [get_full_name $pin] [list $pin $iterm]
+      }
+    }
+    if {[dict size $endpoints] == 0} {
+      break
+    }
+    dict for {name endpoint} $endpoints {
+      lassign $endpoint pin iterm
+      lassign [$iterm getAvgXY] ok x y
+      incr added
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     }
   }
-  if {[dict size $endpoints] == 0} {
-    break
-  }
-  dict for {name endpoint} $endpoints {
-    lassign $endpoint pin iterm
-    lassign [$iterm getAvgXY] ok x y
-    incr added
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-  }
+  utl::info FLW 950 "$added delay cells placed by hand after hold repair"
 }
-utl::info FLW 950 "$added delay cells placed by hand after hold repair"
 
 # Legalize the new, resized and moved cells only (a moved clock leaf is off the site grid until then)
 set unchanged {}
