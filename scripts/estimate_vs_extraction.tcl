@@ -55,8 +55,12 @@ utl::info FLW 906 [format "%s: %d instances (%d fillers, %d others), %d nets, %d
   $guide_count $wire_count]
 
 # Parasitics
+# COMPARE_SPEF names an extraction of the same routed database (the ECO's 6_eco_before.spef, say),
+# which is read in place of a second extraction.
 if {$mode eq "estimate"} {
   estimate_parasitics -global_routing -spef_file $out/estimate.spef
+} elseif {[info exists ::env(COMPARE_SPEF)] && $::env(COMPARE_SPEF) ne ""} {
+  read_spef $::env(COMPARE_SPEF)
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/extract.spef
@@ -64,6 +68,34 @@ if {$mode eq "estimate"} {
 }
 report_worst_slack -max -digits 2
 report_tns -max -digits 2
+
+# Setup endpoints under 150 ps, and the worst slack on the last line
+set stream [open $out/$mode.endpoints.tsv w]
+puts $stream [join {endpoint kind slack} \t]
+set endpoint_count 0
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= 150} {
+    continue
+  }
+  if {[get_property $pin is_port]} {
+    set kind port
+  } else {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master isSequential]} {
+      set kind register
+    } else {
+      set kind other
+    }
+  }
+  puts $stream [join [list [get_full_name $pin] $kind [format %.2f $slack]] \t]
+  incr endpoint_count
+}
+puts $stream [join [list end $endpoint_count [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]]] \t]
+close $stream
+utl::info FLW 914 "$endpoint_count setup endpoints under 150 ps"
 
 # Every signal net: driver, fanout, bounding box of its pins, slews and wire delays
 # Ports carry neither property, so they read as empty.
@@ -75,6 +107,14 @@ proc arrival {pin edge} {
     return ""
   }
   return $value
+}
+
+proc pin_or_port {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
 }
 
 proc pin_slew {pin} {
@@ -222,8 +262,12 @@ if {$mode eq "extract"} {
   file rename -force $pick_file.tmp $pick_file
   report_check_types -max_slew -max_capacitance -violators -digits 2 > $out/extract.limits.rpt
 } else {
+  # The make target leaves extract.failed when the extract session stops without a pick.
   set waited 0
   while {![file exists $pick_file]} {
+    if {[file exists $out/extract.failed]} {
+      utl::error FLW 915 "the extraction session failed, so there is no pick"
+    }
     if {$waited > 3600} {
       utl::error FLW 908 "no pick from the extraction session after an hour"
     }
@@ -245,14 +289,8 @@ while {[gets $stream line] >= 0} {
   foreach name [lrange $names 1 end-1] {
     lappend through -through [get_pins $name]
   }
-  set from [get_pins -quiet [lindex $names 0]]
-  if {$from eq ""} {
-    set from [get_ports [lindex $names 0]]
-  }
-  set to [get_pins -quiet [lindex $names end]]
-  if {$to eq ""} {
-    set to [get_ports [lindex $names end]]
-  }
+  set from [pin_or_port [lindex $names 0]]
+  set to [pin_or_port [lindex $names end]]
   incr path_index
   set report [open $out/$mode.paths.rpt a]
   puts $report "### path $path_index extraction slack [lindex $line 1]"
@@ -260,6 +298,19 @@ while {[gets $stream line] >= 0} {
   report_checks -path_delay max -from $from {*}$through -to $to -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 2 >> $out/$mode.paths.rpt
 }
+close $stream
+
+# Slew at the picked slew pins in this view
+set stream [open $pick_file r]
+set slews [open $out/$mode.slews.tsv w]
+puts $slews [join {pin net slew} \t]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "slew"} {
+    lassign $line - - name net
+    puts $slews [join [list $name $net [format %.2f [pin_slew [pin_or_port $name]]]] \t]
+  }
+}
+close $slews
 close $stream
 
 # Global and routed lengths per layer of the picked nets

@@ -1,0 +1,39 @@
+# Release 1.0's flow constraints (constraints/nbldpc_flow.sdc at commit ace08a7), kept as the bad input of
+# 'make sdc-check-selftest': the macro clock pins carry the hold uncertainty alone, so their setup checks
+# read no uncertainty. Not read by the flow.
+# Flow constraints: the functional mode, with the scan enable left to the flow
+#
+# The flow places, repairs and routes against this file; sign-off judges each mode against its own file.
+# The flow must see the scan paths that the functional mode holds constant: the scan enable net needs
+# buffering, and the shift paths and the captures across the register handshake need hold repair.
+
+source constraints/nbldpc_func.sdc
+
+# The scan enable is free here so that its net is buffered and every shift path is timed for hold.
+unset_case_analysis [get_ports scan_en]
+# Its setup is judged at the shift clock in the scan mode; at 1 GHz the pin never switches.
+set_false_path -setup -from [get_ports scan_en]
+
+# The scan mode clocks both domains in phase and captures across the register handshake, so the flow
+# repairs hold between the clocks as well; the functional mode does not check it (see its reason).
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# In the scan mode test_mode takes the reset synchronizers out of the path, so the reset pins are data
+# into the synchronous resets and their hold is checked there. The flow repairs that hold against clk,
+# as the scan mode times both pins. The delay is set for hold only: a clocked maximum would add the
+# clk latency to the functional mode's 500 ps bound on the reset wire, which sign-off checks in that mode.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ring_rst_n}]
+
+# Hold at the macro pins. In run grid-cnu2 hold at the SRAM pins (the fakeram's 50 ps) lost 20 ps at FF
+# from global route to extraction and missed by 10 ps, while the hold of the flops, scan shift among
+# them, kept its margin. The flow therefore repairs the macro pins against 15 ps more hold uncertainty
+# than the clock's 8 ps; a pin's figure stands in for its clock's. This is pessimism for the flow only:
+# sign-off times each mode with its own file, and the ECO stage takes it off again.
+set macro_clock_pins [get_pins -quiet {u_channel_bank_*.u_sram/clk u_message_bank_*.u_sram/clk \
+  u_output_slot_*.u_regfile/rclk u_output_slot_*.u_regfile/wclk}]
+if {[llength $macro_clock_pins] != 20} {
+  error "flow constraints: [llength $macro_clock_pins] macro clock pins found, 20 expected"
+}
+set_clock_uncertainty -hold 23 $macro_clock_pins
