@@ -9,8 +9,11 @@ REPORTS = $(WORK)/reports/asap7/nbldpc/base
 # The platform sets DONT_USE_CELLS after our config, so the full list goes on make's command line.
 # DFFHQx4 has no scan twin, and we want every flop to map to DFFHQN.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The RTL file list is read from design.json once here and passed down. Left to flow/config.mk, its
+# shell call ran again at each of the variable's uses, 6.7 s in every ORFS make.
+VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(VERILOG_FILES)'
 
 .PHONY: all test synth units floorplan global-place place grt image congestion-image route-image unit-image early \
 	floorplan-check sdc-check sdc-check-selftest ci ci-flow clean
