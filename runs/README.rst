@@ -39,6 +39,7 @@ release-cnu2    2           global rt.  +0.0301  0        +0.0100   0        n/a
 release-cnu2    2           route       -0.0182  -0.0182  -0.0035   n/a      0      n/a
 release-cnu2    2           ECO route   +0.0046  0        +0.0034   n/a      0      n/a
 release-cnu2    2           sign-off    +0.0046  0        +0.0025   n/a      0      41,335
+trial11-cnu2    2           global rt.  +0.0014  0        +0.0044   0        n/a    n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -68,6 +69,10 @@ on a fresh clone at commit ace08a7 (record in ``release-cnu2.rst``). It
 rebuilt ``clean-cnu2``'s block exactly through the detailed route, so its
 first two rows equal that run's. ``placement-repeatability.rst`` and
 ``estimate-vs-extraction.rst`` are studies on ``clean-cnu2``'s databases.
+
+The ``trial11-cnu2`` row comes from one ``make signoff`` of flow 1.1 on a
+fresh clone at commit 43fad8f (record in ``trial11-cnu2.rst``), stopped
+after the ECO's repair step.
 
 Areas include the 23,034 um2 of the 18 macros.
 

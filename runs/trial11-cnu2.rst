@@ -1,0 +1,116 @@
+=====================================================
+trial11-cnu2: the flow 1.1 changes in one trial run
+=====================================================
+
+Release 1.0 (run ``release-cnu2``) reached +4.63 ps of setup only through a
+second full detailed route after its ECO. Two faults in the flow's own view of
+timing lay behind that (``runs/estimate-vs-extraction.rst``): the flow
+constraints timed the macro pins without the clock's setup uncertainty, and
+the layer RC had too little capacitance on long nets of the upper layers. This
+run puts every fix that the study and the paths justified into one flow, to be
+judged at global route and on the extraction of its detailed route.
+
+``make signoff`` ran from a fresh clone at commit 43fad8f with an empty
+``build/``, from 22:00 on 2026-12-26, eight threads. It was meant as the
+release run of flow 1.1. It was stopped after the ECO's repair step, since its
+second detailed route could not end within the session (see the end).
+
+Changes against release 1.0
+===========================
+
+========================================= ===================================================
+change                                    reason
+========================================= ===================================================
+``set_clock_uncertainty -setup 30`` at    the pin's hold value had replaced the clock's setup
+the 20 macro clock pins                   uncertainty there until the ECO
+C of M4, M6, M7 raised to 0.1913,         the long-net fit of the first study, the only layer
+0.1853, 0.1788 fF/um (R unchanged)        trial that narrowed the tail
+global route buffers wires over 150 um    long nets carry the coupling tail
+(``GRT_MAX_WIRE_LENGTH``)
+setup margin 30 to 40 ps                  to leave the extraction above the ECO's trigger
+hold margin at global route 10 to 16 ps   clean-cnu2 lost 13.5 ps of hold into extraction
+repair_design again after the timing      four slew misses were already in the estimate when
+repair at global route                    the global-route stage of clean-cnu2 ended
+ECO edits only below 5 ps setup, 2 ps     a block inside them keeps its first route
+hold or above 288 ps slew
+========================================= ===================================================
+
+``set_layer_rc`` sets the value that it is not given to zero: a first draft
+of ``flow/layer_rc.tcl`` with ``-capacitance`` alone read back 0 ohm on the
+three layers (``est::layer_resistance``), so the file gives both.
+
+Stages
+======
+
+=============================== ================== ==================
+figure                          release-cnu2       trial11-cnu2
+=============================== ================== ==================
+synthesis                       5 min              5 min
+global placement                9 min              9.4 min
+tree step                       7.4 min            8.0 min
+hold buffers after the tree     1,150              3,578
+global route, runtime           70 min             168 min
+global route, slew buffers      2,416 (1,105 nets) 2,360 (1,178 nets,
+                                                   444 long wires)
+global route, setup repair      205 endpoints      309 endpoints
+global route, hold buffers      800                3,825
+global route, overflow          0                  0
+global route, setup / hold      +30.1 / +10.0 ps   +1.43 / +4.44 ps
+=============================== ================== ==================
+
+The global-route stage took 168 minutes: pin access 5, the route 6,
+``repair_design`` 43, the timing repair 106 (setup 309 endpoints, then hold
+3,994 endpoints to 16 ps with 3,825 buffers), and the second slew repair 5.
+The hold margin is most of it.
+
+The timing repair ended at +40.07 ps setup and +16.0 ps hold. Legalization
+and the incremental route took hold to +8.74 ps (``FLW-0911``). Then the
+second ``repair_design`` found 36 slew violations and 47 long wires, put in 88
+buffers, and took setup to +1.43 ps and hold to +4.44 ps::
+
+    [INFO FLW-0911] before the second slew repair: setup 40.07 ps, hold 8.74 ps
+    [INFO RSZ-0034] Found 36 slew violations.
+    [INFO RSZ-0037] Found 47 long wires.
+    [INFO RSZ-0038] Inserted 88 buffers in 67 nets.
+    [INFO FLW-0912] after the second slew repair: setup 1.43 ps, hold 4.44 ps
+
+The worst path after it (``match_live[11]`` to ``rank_filled[4]`` in
+``gen_cnu[0].u_cnu.u_vn_front``) runs through ``wire40017``, a buffer of that
+step (every hold buffer of the stage is numbered below 39,964), whose long net
+to ``place28003`` costs 146.5 ps. ``repair_design`` does not look at timing.
+A setup repair on this stage's database (``repair_timing -setup
+-setup_margin 40``, then legalization and the incremental route, 230 s, 3.0
+GB) repaired 18 endpoints with 5 buffers and 13 resized cells and brought
+setup back to +40.07 ps, hold unchanged at +4.44 ps. ``flow/grt_post.tcl``
+now runs that setup repair after the slew repair.
+
+The ``max wire length`` of 150 um sits at the resizer's own optimum for this
+wire RC (``RSZ-0065``: "max wire length less than 151u increases wire
+delays"), and made the first ``repair_design`` buffer 444 long wires.
+
+Detailed route
+==============
+
+The detailed route started at 01:29 on a block with 7,403 hold buffers in
+all (1,950 more than ``release-cnu2``'s 3,578 + 800 + ECO), and ran slower
+than release 1.0's 75 minutes: its first three passes left 35,693, 4,088 and
+2,406 violations, and it was on its fourth pass after 96 minutes, at 41.4 GB.
+
+Why the run was stopped
+=======================
+
+At +1.43 ps from global route, the extraction was bound to read under the
+ECO's 5 ps setup trigger, so the ECO would repair and route the whole block
+again (67 minutes in release 1.0). With the stage times above, sign-off and
+the project checks could not end within the session, so the run was stopped
+after the ECO's repair step and used as the trial that it had become. Its
+figures decide the flow for the release run:
+
+- The hold margin of 16 ps at global route cost 106 minutes and still ended
+  the stage at +4.44 ps. Legalization and the incremental route alone took
+  7.3 ps of it (+16.0 to +8.74 ps).
+- The setup margin of 40 ps was reached (+40.07 ps) in 309 endpoints, and
+  the setup repair after the second slew repair keeps it.
+- The global-route stage must come down to about 90 minutes for one
+  ``make signoff`` to end within a session with the ``--release`` run after
+  it.
