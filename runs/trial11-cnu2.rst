@@ -91,8 +91,9 @@ delays"), and made the first ``repair_design`` buffer 444 long wires.
 Detailed route
 ==============
 
-The detailed route started at 01:29 on a block with 7,403 hold buffers in
-all (1,950 more than ``release-cnu2``'s 3,578 + 800 + ECO), and ran slower
+The detailed route started at 01:29 on a block with 7,403 hold buffers
+(3,578 from the tree step and 3,825 from global route, against 1,950 in
+``release-cnu2`` before its ECO), and ran slower
 than release 1.0's 75 minutes: its first three passes left 35,693, 4,088 and
 2,406 violations, and it was on its fourth pass after 96 minutes, at 41.4 GB.
 
