@@ -24,16 +24,22 @@ export CLOCK_SINK_SLEW_WINDOW = 10
 export SETUP_SLACK_MARGIN = 40
 # Percent below the Liberty limits. The first routed block broke the 320 ps slew limit at 305 pins.
 # In run grid-cnu2, 15 two-pin nets that met 80% of the limit at global route read up to 346 ps
-# (35% more) once routed; 30% below the limit leaves them under it.
-export SLEW_MARGIN = 30
+# (35% more) once routed. In run trial11-cnu2 the worst pins sat at 207 to 222 ps in the estimate
+# (30%, 224 ps) and grew by up to 33% once extracted, two of them to 291 and 294 ps, over the ECO's
+# 288 ps slew trigger; 35% (208 ps) keeps a growth of 33% under it.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
-# Units are ps. The 10 ps cover the step from the flow's parasitics to sign-off's extraction at the
-# flops. The macro pins, which lost 20 ps at FF in run grid-cnu2, get 15 ps more in the flow SDC: a
-# margin of 25 here found 17,453 hold endpoints after the tree, nearly every scan input among them.
-export HOLD_SLACK_MARGIN = 10
-# Hold at global route (flow/grt_layers.tcl). In run clean-cnu2 hold left the stage at +10.0 ps and the
-# extraction read -3.5 ps, a loss of 13.5 ps; 16 ps covers it and the ECO's 2 ps hold trigger.
-export GRT_HOLD_SLACK_MARGIN = 16
+# Units are ps. Hold is repaired to 16 ps after the tree, where a buffer takes a fraction of a second
+# with placement parasitics (3,578 buffers in under three minutes in run trial11-cnu2), against 1.6 s
+# at global route (3,825 buffers in 106 minutes), so that global route finds few endpoints left.
+# The macro pins get 15 ps more in the flow SDC. (A margin of 25 here found 17,453 hold endpoints
+# after the tree, nearly every scan input among them.)
+export HOLD_SLACK_MARGIN = 16
+# Hold at global route (flow/grt_layers.tcl, and again after the second slew repair in
+# flow/grt_post.tcl). In run trial11-cnu2 the extraction read hold at FF up to 14.4 ps worse than the
+# global-route estimate at the same endpoint (scan inputs in a list store); 18 ps covers that and the
+# ECO's 2 ps hold trigger.
+export GRT_HOLD_SLACK_MARGIN = 18
 # Longest wire (um) that repair_design leaves unbuffered at global route (flow/grt_layers.tcl)
 export GRT_MAX_WIRE_LENGTH = 150
 # Where it repairs (see the triggers below), the ECO stage repairs to these margins, with room for the

@@ -27,5 +27,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 utl::info FLW 916 [format "after the second setup repair: setup %.2f ps, hold %.2f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Hold again
+# In run trial11-cnu2 the legalization and incremental route after the hold repair took hold from
+# +16.0 to +8.74 ps, and the slew repair to +4.44 ps.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -global_routing
+utl::info FLW 918 [format "after the second hold repair: setup %.2f ps, hold %.2f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide

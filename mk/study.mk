@@ -64,3 +64,20 @@ estimate-study-selftest:
 	done; \
 	rm -rf $(STUDY_BAD) $(STUDY_BAD).txt; \
 	exit $$failed
+
+# Hold at the fast corner in both views (scripts/hold_endpoints.tcl), reduced by scripts/hold_endpoints.py.
+# The extraction is read from STUDY_SPEF, which must be given.
+.PHONY: hold-study
+hold-study:
+	@mkdir -p $(STUDY_OUT)
+	@test -n "$(STUDY_SPEF)" || { echo "hold-study: STUDY_SPEF names no extraction"; exit 1; }
+	@status=0; \
+	for mode in estimate extract; do \
+	  if [ $$mode = estimate ]; then odb=$(abspath $(STUDY_GRT_ODB)); else odb=$(abspath $(STUDY_ROUTE_ODB)); fi; \
+	  ( $(ORFS) FLOW_VARIANT=study NUM_CORES=$(STUDY_THREADS) RUN_SCRIPT=scripts/hold_endpoints.tcl COMPARE_MODE=$$mode \
+	    COMPARE_ODB=$$odb COMPARE_DIR=$(STUDY_OUT) COMPARE_SPEF=$(abspath $(STUDY_SPEF)) RUN_LOG_NAME_STEM=hold_$$mode run \
+	    > $(STUDY_OUT)/hold_$$mode.log 2>&1 ) & \
+	done; \
+	wait %1 || status=1; wait %2 || status=1; \
+	if [ $$status -ne 0 ]; then echo "hold-study: a session failed (logs in $(STUDY_DIR))"; exit 1; fi
+	python3 scripts/hold_endpoints.py $(STUDY_OUT) | tee $(STUDY_OUT)/hold.txt

@@ -40,6 +40,7 @@ release-cnu2    2           route       -0.0182  -0.0182  -0.0035   n/a      0  
 release-cnu2    2           ECO route   +0.0046  0        +0.0034   n/a      0      n/a
 release-cnu2    2           sign-off    +0.0046  0        +0.0025   n/a      0      41,335
 trial11-cnu2    2           global rt.  +0.0014  0        +0.0044   0        n/a    n/a
+trial11-cnu2    2           route       +0.0106  0        +0.0019   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -72,7 +73,9 @@ first two rows equal that run's. ``placement-repeatability.rst`` and
 
 The ``trial11-cnu2`` row comes from one ``make signoff`` of flow 1.1 on a
 fresh clone at commit 43fad8f (record in ``trial11-cnu2.rst``), stopped
-after the ECO's repair step.
+as the ECO's second route began; its ``route`` row is the ECO's extraction
+of the routed block. ``estimate-vs-extraction-2.rst`` is a study on its
+databases.
 
 Areas include the 23,034 um2 of the 18 macros.
 

@@ -88,30 +88,62 @@ The ``max wire length`` of 150 um sits at the resizer's own optimum for this
 wire RC (``RSZ-0065``: "max wire length less than 151u increases wire
 delays"), and made the first ``repair_design`` buffer 444 long wires.
 
-Detailed route
-==============
+Detailed route and the ECO
+==========================
 
-The detailed route started at 01:29 on a block with 7,403 hold buffers
-(3,578 from the tree step and 3,825 from global route, against 1,950 in
-``release-cnu2`` before its ECO), and ran slower
-than release 1.0's 75 minutes: its first three passes left 35,693, 4,088 and
-2,406 violations, and it was on its fourth pass after 96 minutes, at 41.4 GB.
+The detailed route took 111 minutes (release 1.0: 75) at 43.7 GB peak and
+ended with no violation; its first three passes left 35,693, 4,088 and 2,406.
+The block carries 7,403 hold buffers (3,578 from the tree step and 3,825 from
+global route, against 1,950 in ``release-cnu2`` before its ECO).
+
+The ECO's extraction of it (``6_eco.rpt``, ``6_eco.log``)::
+
+    worst slack max 10.6
+    worst slack min 1.9
+    [INFO FLW-0913] setup 10.64 ps (trigger 5), hold 1.92 ps (trigger 2), 2 pins above 288.0 ps, 0 capacitance violations
+    [INFO FLW-0990] the block is within the ECO's triggers of failing sign-off: repair to the ECO's margins
+
+=============================== ================== ==================
+figure                          release-cnu2       trial11-cnu2
+=============================== ================== ==================
+setup, global route             +30.1 ps           +1.43 ps
+setup, extraction               -18.2 ps           +10.64 ps
+hold, extraction                -3.5 ps            +1.92 ps
+pins above 272 ps / 288 ps      56 / n/a           9 / 2
+ECO: setup endpoints repaired   23                 2 (2 cells to LVT)
+ECO: slew                       24 nets buffered,  6 buffers; 1 pin left
+                                9 drivers up, 3    at 283.1 ps (OAI22x1,
+                                splits             no stronger cell)
+ECO: hold buffers               31                 1
+ECO: nets opened                180                19
+=============================== ================== ==================
+
+Setup gained 9.2 ps from the estimate to the extraction where release 1.0
+lost 48 ps, so the capacitance and long-wire changes did what they were for
+(``estimate-vs-extraction-2.rst`` has the tables). The ECO still acted, on
+two triggers: hold at +1.92 ps, 0.08 ps under its 2 ps, at a scan input of
+the list store that read +16.06 ps in the estimate, and two pins at 291.3
+and 293.5 ps on a 71 um net of an ``OAI22x1``, which read 219 and 220 ps in
+the estimate. The 19 nets it opened were exactly the nets without wires in
+the route session, so the routed block has no open net of its own.
 
 Why the run was stopped
 =======================
 
-At +1.43 ps from global route, the extraction was bound to read under the
-ECO's 5 ps setup trigger, so the ECO would repair and route the whole block
-again (67 minutes in release 1.0). With the stage times above, sign-off and
-the project checks could not end within the session, so the run was stopped
-after the ECO's repair step and used as the trial that it had become. Its
-figures decide the flow for the release run:
+The ECO's second full route started at 03:23, 5 h 23 min into the run. With
+it, the final steps, the views, sign-off and the project checks would have
+ended after this session, so the run was stopped at 03:25 and used as the
+trial that it had become. Its figures set flow 1.1 for the release run:
 
-- The hold margin of 16 ps at global route cost 106 minutes and still ended
-  the stage at +4.44 ps. Legalization and the incremental route alone took
-  7.3 ps of it (+16.0 to +8.74 ps).
-- The setup margin of 40 ps was reached (+40.07 ps) in 309 endpoints, and
-  the setup repair after the second slew repair keeps it.
-- The global-route stage must come down to about 90 minutes for one
-  ``make signoff`` to end within a session with the ``--release`` run after
-  it.
+- The setup repair after the second slew repair (``flow/grt_post.tcl``)
+  keeps the 40 ps margin that the trial lost there.
+- Hold goes to 16 ps after the tree, where it is fast, to 18 ps at global
+  route (the extraction's worst hold loss was 14.4 ps), and again after the
+  second slew repair (``flow/grt_post.tcl``), since legalization and the
+  incremental route took 7.3 ps of it in the trial.
+- Slew is repaired to 35% below the limit (the worst pins grew by up to 33%
+  from the estimate).
+- The global-route stage must come down from 168 minutes for one
+  ``make signoff`` with the ``--release`` run after it to end within a
+  session. Moving the bulk of the hold repair to the tree step is the main
+  cut; the stage was not run with it.
