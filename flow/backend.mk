@@ -35,12 +35,12 @@ export CAP_MARGIN = 20
 # The macro pins get 15 ps more in the flow SDC. (A margin of 25 here found 17,453 hold endpoints
 # after the tree, nearly every scan input among them.)
 export HOLD_SLACK_MARGIN = 16
-# Hold at global route (flow/grt_layers.tcl, and again after the second slew repair in
+# Hold at global route (flow/grt_pre.tcl, and again after the second slew repair in
 # flow/grt_post.tcl). In run trial11-cnu2 the extraction read hold at FF up to 14.4 ps worse than the
 # global-route estimate at the same endpoint (scan inputs in a list store); 18 ps covers that and the
 # ECO's 2 ps hold trigger.
 export GRT_HOLD_SLACK_MARGIN = 18
-# Longest wire (um) that repair_design leaves unbuffered at global route (flow/grt_layers.tcl)
+# Longest wire (um) that repair_design leaves unbuffered at global route (flow/grt_pre.tcl)
 export GRT_MAX_WIRE_LENGTH = 150
 # Where it repairs (see the triggers below), the ECO stage repairs to these margins, with room for the
 # second detailed route, which moves every wire (flow/eco_route.tcl), and for the step from the flow's
@@ -76,8 +76,9 @@ export ECO_SLEW_TRIGGER = 10
 export TNS_END_PERCENT = 100
 
 # Global route
-# Less of M2 and M3 for the global router, so that detailed routing keeps room for pin access
-export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+# Less of M2 and M3 for the global router, so that detailed routing keeps room for pin access, and the
+# stage's hold margin and wire length (flow/grt_pre.tcl sources flow/grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # Slew repair again after the stage's timing repair
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 # The kit has no antenna rules, so repair would only add work.

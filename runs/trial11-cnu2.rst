@@ -147,3 +147,17 @@ trial that it had become. Its figures set flow 1.1 for the release run:
   ``make signoff`` with the ``--release`` run after it to end within a
   session. Moving the bulk of the hold repair to the tree step is the main
   cut; the stage was not run with it.
+
+Pictures
+========
+
+The global route's usage by layer capacity (``flow/congestion_image.tcl`` on
+``5_1_grt.odb``), no overflow anywhere; the band between the bank rows is the
+busiest part, as in release 1.0:
+
+.. image:: trial11-cnu2-congestion.png
+
+The detailed route before the ECO (``flow/route_image.tcl`` on
+``5_route.odb``):
+
+.. image:: trial11-cnu2-route.png
