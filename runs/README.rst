@@ -41,6 +41,8 @@ release-cnu2    2           ECO route   +0.0046  0        +0.0034   n/a      0  
 release-cnu2    2           sign-off    +0.0046  0        +0.0025   n/a      0      41,335
 trial11-cnu2    2           global rt.  +0.0014  0        +0.0044   0        n/a    n/a
 trial11-cnu2    2           route       +0.0106  0        +0.0019   n/a      0      n/a
+release11-cnu2  2           global rt.  +0.0400  0        +0.0180   0        n/a    n/a
+release11-cnu2  2           route       +0.0180  0        +0.0010   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -76,6 +78,12 @@ fresh clone at commit 43fad8f (record in ``trial11-cnu2.rst``), stopped
 as the ECO's second route began; its ``route`` row is the ECO's extraction
 of the routed block. ``estimate-vs-extraction-2.rst`` is a study on its
 databases.
+
+The ``release11-cnu2`` rows come from the release run of flow 1.1, one
+``make signoff`` on a fresh clone at commit 794714c (record in
+``release11-cnu2.rst``); its ``route`` row is the ECO's extraction of the
+routed block. ``placement-profile.rst`` is a study of global placement's
+run time on its floorplan.
 
 Areas include the 23,034 um2 of the 18 macros.
 

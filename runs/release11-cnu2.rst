@@ -1,0 +1,105 @@
+===================================================
+release11-cnu2: the release run of flow 1.1
+===================================================
+
+``make signoff`` ran once, as one invocation, from a fresh clone of main at
+commit 794714c with an empty ``build/``, on this machine (15 cores, 48 GB),
+from 04:37 on 2026-12-27, at the flow's eight threads. Nothing under
+``rtl/``, ``constraints/`` or ``flow/`` changed on main while it ran.
+Against run ``trial11-cnu2`` (commit 43fad8f, attempt 1 of flow 1.1) its
+flow has four changes, all from that run's figures (``runs/trial11-cnu2.rst``):
+hold is repaired to 16 ps after the tree, to 18 ps at global route and again
+after the second slew repair, slew to 35% below the limit, and setup again
+after the second slew repair. ``signoff/pending`` was empty.
+
+Global placement wrote the database of the trial and of CI (SHA-1 prefix
+``9312ee7e``).
+
+Stages
+======
+
+=============================== ================== ==================
+figure                          trial11-cnu2       release11-cnu2
+=============================== ================== ==================
+synthesis                       5 min              6.4 min
+floorplan                       2 min              2.1 min
+global placement                9.4 min            14.2 min
+tree step                       8.0 min            11.6 min
+tree step: hold endpoints       n/a                6,303 (16 ps)
+tree step: hold buffers         3,578              4,941 (RSZ-0032)
+global route, runtime           168 min            142 min
+global route, slew buffers      2,360 (1,178 nets) 3,040 (1,450 nets)
+global route, setup repair      309 endpoints      267 endpoints
+global route, hold              3,994 endpoints,   2,504 endpoints,
+                                3,825 buffers      2,412 buffers
+global route, overflow          0                  0
+global route, setup / hold      +1.43 / +4.44 ps   +40.00 / +18.00 ps
+=============================== ================== ==================
+
+The host ran slower than in the trial: global placement wrote the same
+database in 849 s against 562 s, so the stage times compare only roughly.
+
+The global-route stage took 142 minutes: pin access 6.5, the route 5.9,
+``repair_design`` 58 (1,379 slew violations, 3,040 buffers in 1,450 nets),
+the timing repair 62 (setup 267 endpoints to +40.2 ps with 88 buffers and
+301 resized cells, then hold 2,504 endpoints to 18 ps with 2,412 buffers),
+and ``flow/grt_post.tcl`` 6.2::
+
+    [INFO FLW-0911] before the second slew repair: setup 39.85 ps, hold 17.43 ps
+    [INFO RSZ-0034] Found 21 slew violations.
+    [INFO RSZ-0037] Found 14 long wires.
+    [INFO RSZ-0038] Inserted 46 buffers in 32 nets.
+    [INFO FLW-0912] after the second slew repair: setup 16.05 ps, hold 13.59 ps
+    [INFO FLW-0916] after the second setup repair: setup 40.00 ps, hold 13.59 ps
+    [INFO RSZ-0046] Found 14 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    [INFO FLW-0918] after the second hold repair: setup 40.00 ps, hold 18.00 ps
+
+The second slew repair cost setup 23.8 ps and hold 3.8 ps again, as in the
+trial, and the two repairs after it took both back to their margins with one
+buffer, 7 resized cells and 14 hold buffers. Moving hold to the tree step
+cut the stage's hold repair from about 100 minutes to about 53 (from a
+sampler of the log's last line, once a minute); the first
+``repair_design`` took 15 minutes longer than in the trial, with 680 more
+buffers for the tighter slew margin.
+
+Detailed route and the ECO
+==========================
+
+The detailed route took 100 minutes (trial 111) at 43.9 GB peak and ended
+with no violation; its passes left 34,749, 4,260, 2,799, 47 and 0.
+
+The ECO's extraction of it (``6_eco.rpt``, ``6_eco.log``)::
+
+    worst slack max 18.0
+    worst slack min 1.0
+    [INFO FLW-0913] setup 18.01 ps (trigger 5), hold 1.01 ps (trigger 2), 0 pins above 288.0 ps, 0 capacitance violations
+    [INFO FLW-0990] the block is within the ECO's triggers of failing sign-off: repair to the ECO's margins
+
+=============================== ================== ================== ==================
+figure                          release-cnu2       trial11-cnu2       release11-cnu2
+=============================== ================== ================== ==================
+setup, global route             +30.1 ps           +1.43 ps           +40.00 ps
+setup, extraction               -18.2 ps           +10.64 ps          +18.01 ps
+hold, global route              +10.0 ps           +4.44 ps           +18.00 ps
+hold, extraction                -3.5 ps            +1.92 ps           +1.01 ps
+pins above 288 ps               n/a                2                  0
+ECO: setup endpoints repaired   23                 2                  1 (2 cells
+                                                                      resized, +27.3 ps)
+ECO: slew                       24 nets, 3 splits  6 buffers          none
+ECO: hold buffers               31                 1                  1
+ECO: nets opened                180                19                 6
+=============================== ================== ================== ==================
+
+Setup lost 22 ps from global route to extraction (+40.00 to +18.01 ps)
+and stayed 13 ps above the ECO's trigger; no pin came within 90% of the
+slew limit. Hold did not: one endpoint,
+``gen_cnu[0].u_cnu.u_posterior.write_word[109]$_SDFF_PN0_/D``, read
++1.01 ps against the trigger of 2 ps, after at least 18 ps in the estimate
+(every endpoint was at or above 18 ps when global route ended). The ECO put
+one hold buffer there (worst hold then +5.6 ps at another endpoint), resized
+the two cells of the one setup endpoint under its 25 ps margin, opened six
+nets, and started its second full detailed route (130,281 signal wires
+taken out) at 09:27, 4 h 50 min into the run. So the aim, an ECO that finds
+nothing, was missed again, this time by 0.99 ps of hold at one endpoint;
+setup and slew met it.
