@@ -4,7 +4,9 @@ release11-cnu2: the release run of flow 1.1
 
 ``make signoff`` ran once, as one invocation, from a fresh clone of main at
 commit 794714c with an empty ``build/``, on this machine (15 cores, 48 GB),
-from 04:37 on 2026-12-27, at the flow's eight threads. Nothing under
+from 04:37 on 2026-12-27, at the flow's eight threads. It was attempt 2 of
+release 1.1 and was stopped at 10:21, in the ECO's second detailed route,
+since it could not end within the session (see the end). Nothing under
 ``rtl/``, ``constraints/`` or ``flow/`` changed on main while it ran.
 Against run ``trial11-cnu2`` (commit 43fad8f, attempt 1 of flow 1.1) its
 flow has four changes, all from that run's figures (``runs/trial11-cnu2.rst``):
@@ -103,3 +105,30 @@ nets, and started its second full detailed route (130,281 signal wires
 taken out) at 09:27, 4 h 50 min into the run. So the aim, an ECO that finds
 nothing, was missed again, this time by 0.99 ps of hold at one endpoint;
 setup and slew met it.
+
+Why the run was stopped
+=======================
+
+At 10:21, 5 h 44 min into the run, the ECO's second route had finished its
+first pass (34,938 violations, as in the first route) and was at 40% of the
+second. From the first route's pace it would have ended near 11:05; the
+final report, the views, the whole sign-off run (55 minutes in release 1.0,
+on a faster host) and the project checks would have followed, past the
+session's end, and the ``--release`` run after them. The run was therefore
+stopped and is recorded as a failed attempt: release 1.1 was not made.
+
+Its misses and their causes:
+
+- The ECO acted, and with it came a second full route of about 80
+  minutes: hold at one endpoint read +1.01 ps against the 2 ps trigger
+  after at least 18 ps in the estimate. The hold study on this run gives
+  the distribution of that loss.
+- The flow is longer than a session with its ``--release`` run. Without
+  the ECO's second route it would have taken about 6.3 hours to the end of
+  the project checks on this host, and the ``--release`` run about another
+  hour. Global route is the longest step (142 minutes), then the detailed
+  route (100 minutes); in global route each buffer that ``repair_design``
+  or the hold repair inserts is routed again at once (the stage spent 58
+  minutes on 3,040 slew and long-wire buffers and about 53 on 2,412 hold
+  buffers), while after the tree the same repairs take seconds a thousand
+  buffers on placement parasitics.
