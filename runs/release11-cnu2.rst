@@ -132,3 +132,20 @@ Its misses and their causes:
   minutes on 3,040 slew and long-wire buffers and about 53 on 2,412 hold
   buffers), while after the tree the same repairs take seconds a thousand
   buffers on placement parasitics.
+
+Pictures
+========
+
+The global route's usage by layer capacity (``flow/congestion_image.tcl`` on
+``5_1_grt.odb``), no overflow anywhere; the band between the bank rows is the
+busiest part, as in the earlier runs:
+
+.. image:: release11-cnu2-congestion.png
+
+The detailed route before the ECO (``flow/route_image.tcl`` on
+``5_route.odb``):
+
+.. image:: release11-cnu2-route.png
+
+The run made no final database, so it has no IR map, unit picture or
+worst paths on sign-off's parasitics.

@@ -183,14 +183,15 @@ def read_slews(path, picked):
     if lines[0].split("\t") != ["pin", "net", "slew"]:
         raise Fail(f"{path}: not a slew list of scripts/estimate_vs_extraction.tcl")
     rows = [line.split("\t") for line in lines[1:]]
-    if [row[:2] for row in rows] != [[pin["pin"], pin["net"]] for pin in picked]:
+    # The pick holds plain names; the lists keep the escapes that STA prints before brackets.
+    if [[plain(row[0]), plain(row[1])] for row in rows] != [[pin["pin"], pin["net"]] for pin in picked]:
         raise Fail(f"{path} does not list the picked slew pins in their order")
     slews = {}
     for number_, (pin, net, text) in enumerate(rows, start=2):
         slew = number(text, f"{path}:{number_}")
         if slew < 0:
             raise Fail(f"{path}:{number_}: the session could not read the slew at {pin}")
-        slews[pin] = slew
+        slews[plain(pin)] = slew
     return slews
 
 

@@ -134,8 +134,12 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
-  set ports [get_ports -quiet -of_objects [get_nets -quiet $name]]
+  set sta_net [get_nets -quiet $name]
+  set pins [get_pins -quiet -of_objects $sta_net]
+  set ports [get_ports -quiet -of_objects $sta_net]
+  # The database keeps the escapes before brackets in its names; the pick names nets as STA prints
+  # them, which get_nets finds again in the length report.
+  set pick_name [expr {$sta_net eq "" ? $name : [get_full_name $sta_net]}]
   set driver ""
   set cell ""
   set loads {}
@@ -181,7 +185,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver_slew [pin_slew $driver]
-  lappend pin_slews [list $driver_slew [get_full_name $driver] $name]
+  lappend pin_slews [list $driver_slew [get_full_name $driver] $pick_name]
   set driver_rise [arrival $driver rise]
   set driver_fall [arrival $driver fall]
   set worst_load ""
@@ -190,7 +194,7 @@ foreach net [$block getNets] {
   set max_delay ""
   foreach load $loads {
     set slew [pin_slew $load]
-    lappend pin_slews [list $slew [get_full_name $load] $name]
+    lappend pin_slews [list $slew [get_full_name $load] $pick_name]
     set delay ""
     foreach edge {rise fall} start [list $driver_rise $driver_fall] {
       set end [arrival $load $edge]
