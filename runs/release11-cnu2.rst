@@ -149,3 +149,44 @@ The detailed route before the ECO (``flow/route_image.tcl`` on
 
 The run made no final database, so it has no IR map, unit picture or
 worst paths on sign-off's parasitics.
+
+After the stop: two cuts tried on the global-route stage
+========================================================
+
+The tree step and global route were run again on this run's placement
+(``3_place.odb``) in a scratch clone of commit 794714c with two changes
+that aim at global route's length: ``repair_design`` with global route's
+wire length and margins (150 um, 35% slew, 20% capacitance) on placement
+parasitics after the tree, ahead of the tree step's timing repair, and hold
+repaired to 18 ps after the tree instead of 16. Eight threads, from 10:22,
+beside the studies above and a CI run.
+
+=================================== ================== ==================
+figure                              release11-cnu2     trial of the cuts
+=================================== ================== ==================
+slew repair after the tree          none               16 slew, 9 long
+                                                       wires, 38 buffers
+                                                       (50 s)
+hold endpoints after the tree       6,303 (16 ps)      8,980 (18 ps)
+hold buffers after the tree         4,941              7,517
+tree step's timing repair           365 s              468 s
+global route wire length            1,614,118 um       1,626,640 um
+global route overflow               0                  0
+``repair_design`` at global route   3,504 s, 3,040     3,445 s, 3,111
+                                    buffers; 1,379     buffers; 1,411
+                                    slew, 422 long     slew, 445 long
+                                    wires              wires
+setup endpoints at global route     267                351 (to +40.7 ps)
+hold endpoints at global route      2,504 (18 ps)      606 (18 ps)
+=================================== ================== ==================
+
+The slew repair after the tree does not shorten the stage. On placement
+parasitics it sees 25 nets where global route's parasitics then see about
+1,850, so global route's ``repair_design`` did the same work in the same
+time. Hold at 18 ps after the tree does: global route then found 606 hold
+endpoints under 18 ps instead of 2,504, which at the release run's pace
+(about 1.3 s a buffer) is about 13 minutes of hold repair instead of 53,
+for 2,576 more hold buffers after the tree (103 s more there) and 84 more
+setup endpoints at global route. The trial was stopped at 11:58 as the hold
+repair began, so neither that repair's time, nor the stage's end, nor the
+detailed route of a block with about 2,600 more buffers was measured.
