@@ -187,6 +187,6 @@ time. Hold at 18 ps after the tree does: global route then found 606 hold
 endpoints under 18 ps instead of 2,504, which at the release run's pace
 (about 1.3 s a buffer) is about 13 minutes of hold repair instead of 53,
 for 2,576 more hold buffers after the tree (103 s more there) and 84 more
-setup endpoints at global route. The trial was stopped at 11:58 as the hold
+setup endpoints at global route. The trial was stopped at 11:57 as the hold
 repair began, so neither that repair's time, nor the stage's end, nor the
 detailed route of a block with about 2,600 more buffers was measured.
