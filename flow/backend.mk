@@ -69,7 +69,10 @@ export ECO_SWAP_SLEW_MARGIN = 10
 # The ECO edits the block only where it comes within these triggers of failing sign-off (flow/eco.tcl):
 # a block inside them keeps its first route, and sign-off reads it as the flow's extraction does
 # (setup within 0.1 ps in runs clean-cnu2 and release-cnu2, hold within 1.0 ps). Units are ps and
-# percent below the 320 ps slew limit (288 ps, the level of flow/eco_swap.tcl).
+# percent below the 320 ps slew limit (288 ps, the level of flow/eco_swap.tcl). A block within them is
+# first brought back by threshold-voltage swaps in place (flow/eco_vt.tcl: hold to ECO_HOLD_MARGIN, setup
+# and slew to their triggers), which keep every wire; only what they leave goes to the repair and its
+# second route.
 export ECO_SETUP_TRIGGER = 5
 export ECO_HOLD_TRIGGER = 2
 export ECO_SLEW_TRIGGER = 10

@@ -1,5 +1,6 @@
-# Timing ECO on the routed block: port buffers, slew repair and timing repair on extracted parasitics,
-# delay cells on any hold endpoint that repair leaves, and the wires of the touched nets taken out
+# Timing ECO on the routed block: port buffers, threshold-voltage swaps in place (flow/eco_vt.tcl), slew
+# repair and timing repair on extracted parasitics, delay cells on any hold endpoint that repair leaves,
+# and the wires of the touched nets taken out
 #
 # Reads ECO_SOURCE_ODB, the routed database of the base run (5_route.odb: the base run's final report
 # and GDS are not needed on the way to sign-off), and writes 6_eco_repaired.odb of this variant, which
@@ -354,6 +355,46 @@ utl::info FLW 913 [format "setup %.2f ps (trigger %s), hold %.2f ps (trigger %s)
   $cap_violations]
 set repair [expr {$worst_setup < $::env(ECO_SETUP_TRIGGER) || $worst_hold < $::env(ECO_HOLD_TRIGGER) \
   || [llength $trigger_slews] > 0 || $cap_violations > 0}]
+
+# Threshold-voltage swaps in place first (flow/eco_vt.tcl): slew, then setup, then hold. They move no
+# wire, so they aim at the triggers' side of sign-off rather than at the margins that cover a second
+# route: hold at ECO_HOLD_MARGIN, setup at its trigger, and each keeps the other checks inside their
+# triggers.
+source [file join [file dirname [info script]] eco_vt.tcl]
+set vt_swaps {}
+if {$repair && $cap_violations == 0} {
+  if {[llength $trigger_slews] > 0} {
+    lappend vt_swaps {*}[vt_mend_slew [lmap entry $trigger_slews {lindex $entry 0}] $::env(ECO_HOLD_TRIGGER) \
+      $trigger_slew]
+  }
+  if {[vt_worst max] < $::env(ECO_SETUP_TRIGGER)} {
+    lappend vt_swaps {*}[vt_mend max $::env(ECO_SETUP_TRIGGER) $::env(ECO_HOLD_TRIGGER) $trigger_slew 50]
+  }
+  if {[vt_worst min] < $::env(ECO_HOLD_MARGIN)} {
+    lappend vt_swaps {*}[vt_mend min $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_TRIGGER) $trigger_slew 50]
+  }
+  # A swapped cell keeps its place and pins, so its nets keep their wires.
+  foreach swap $vt_swaps {
+    set inst [lindex $swap 0]
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set worst_setup [vt_worst max]
+  set worst_hold [vt_worst min]
+  set trigger_slews [slew_pins $trigger_slew]
+  set cap_violations [sta::max_capacitance_violation_count]
+  utl::info FLW 929 [format "after %d swaps: setup %.2f ps, hold %.2f ps, %d pins above %.1f ps, %d capacitance violations" \
+    [llength $vt_swaps] $worst_setup $worst_hold [llength $trigger_slews] $trigger_slew $cap_violations]
+  set repair [expr {$worst_setup < $::env(ECO_SETUP_TRIGGER) || $worst_hold < $::env(ECO_HOLD_TRIGGER) \
+    || [llength $trigger_slews] > 0 || $cap_violations > 0}]
+  set stream [open $report a]
+  foreach swap $vt_swaps {
+    lassign $swap inst old_master new_master
+    puts $stream "swap [$inst getName] $old_master $new_master"
+  }
+  puts $stream [format "after %d swaps: setup %.2f ps, hold %.2f ps, %d pins above %.1f ps" [llength $vt_swaps] \
+    $worst_setup $worst_hold [llength $trigger_slews] $trigger_slew]
+  close $stream
+}
 if {$repair} {
   utl::info FLW 990 "the block is within the ECO's triggers of failing sign-off: repair to the ECO's margins"
 } else {
