@@ -363,6 +363,10 @@ set repair [expr {$worst_setup < $::env(ECO_SETUP_TRIGGER) || $worst_hold < $::e
 source [file join [file dirname [info script]] eco_vt.tcl]
 set vt_swaps {}
 if {$repair && $cap_violations == 0} {
+  # Outside global route's incremental mode: its end takes the wires of every net on a cell whose master
+  # changed (on run release11-cnu2's block, the five nets of the one swapped flop lost theirs, and the
+  # route session then routed the whole block again). swapMaster alone keeps them.
+  global_route -end_incremental
   if {[llength $trigger_slews] > 0} {
     lappend vt_swaps {*}[vt_mend_slew [lmap entry $trigger_slews {lindex $entry 0}] $::env(ECO_HOLD_TRIGGER) \
       $trigger_slew]
@@ -394,6 +398,7 @@ if {$repair && $cap_violations == 0} {
   puts $stream [format "after %d swaps: setup %.2f ps, hold %.2f ps, %d pins above %.1f ps" [llength $vt_swaps] \
     $worst_setup $worst_hold [llength $trigger_slews] $trigger_slew]
   close $stream
+  global_route -start_incremental
 }
 if {$repair} {
   utl::info FLW 990 "the block is within the ECO's triggers of failing sign-off: repair to the ECO's margins"
