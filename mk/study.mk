@@ -81,3 +81,41 @@ hold-study:
 	wait %1 || status=1; wait %2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "hold-study: a session failed (logs in $(STUDY_DIR))"; exit 1; fi
 	python3 scripts/hold_endpoints.py $(STUDY_OUT) | tee $(STUDY_OUT)/hold.txt
+
+# Slew over repair_design's level on the tree step's database with placement and with global-route
+# parasitics, and the global-route length of the nets behind it (scripts/grt_slew_probe.tcl, reduced by
+# scripts/grt_slew_probe.py): why global route's slew repair finds what the tree step's never sees.
+PROBE_ODB ?= $(RESULTS)/4_cts.odb
+PROBE_SDC ?= $(RESULTS)/4_cts.sdc
+PROBE_DIR ?= build/grt-slew-probe
+.PHONY: grt-slew-probe
+grt-slew-probe:
+	@mkdir -p $(PROBE_DIR)
+	$(ORFS) FLOW_VARIANT=probe NUM_CORES=$(STUDY_THREADS) RUN_SCRIPT=scripts/grt_slew_probe.tcl \
+	  PROBE_ODB=$(abspath $(PROBE_ODB)) PROBE_SDC=$(abspath $(PROBE_SDC)) PROBE_DIR=$(abspath $(PROBE_DIR)) \
+	  RUN_LOG_NAME_STEM=grt_slew_probe run > $(PROBE_DIR)/probe.log 2>&1
+	python3 scripts/grt_slew_probe.py $(PROBE_DIR) | tee $(PROBE_DIR)/probe.txt
+
+# Each case tests/cases/probe_NAME.sh spoils one output in a linked copy of PROBE_DIR, and the reducer
+# must then fail with the case's '# expect:' pattern.
+PROBE_BAD = $(abspath $(PROBE_DIR))-selftest
+.PHONY: grt-slew-probe-selftest
+grt-slew-probe-selftest:
+	@failed=0; \
+	for case in tests/cases/probe_*.sh; do \
+	  name=$$(basename $$case .sh); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $(PROBE_BAD); cp -rs $(abspath $(PROBE_DIR)) $(PROBE_BAD); \
+	  if [ -z "$$expect" ] || ! bash $$case $(PROBE_BAD); then \
+	    echo "grt-slew-probe-selftest: $$name MISS, the case has no pattern or does not apply"; failed=1; continue; \
+	  fi; \
+	  if python3 scripts/grt_slew_probe.py $(PROBE_BAD) > $(PROBE_BAD).txt 2>&1; then \
+	    echo "grt-slew-probe-selftest: $$name MISS, the reducer passed"; failed=1; \
+	  elif grep -q -E "FAIL .*$$expect" $(PROBE_BAD).txt; then \
+	    echo "grt-slew-probe-selftest: $$name failed as expected"; sed 's/^/  /' $(PROBE_BAD).txt; \
+	  else \
+	    echo "grt-slew-probe-selftest: $$name MISS, the reducer failed without '$$expect'"; failed=1; \
+	    sed 's/^/  /' $(PROBE_BAD).txt; \
+	  fi; \
+	done; \
+	rm -rf $(PROBE_BAD) $(PROBE_BAD).txt; \
+	exit $$failed
