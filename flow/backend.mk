@@ -33,8 +33,12 @@ export CAP_MARGIN = 20
 # with placement parasitics (3,578 buffers in under three minutes in run trial11-cnu2), against 1.6 s
 # at global route (3,825 buffers in 106 minutes), so that global route finds few endpoints left.
 # The macro pins get 15 ps more in the flow SDC. (A margin of 25 here found 17,453 hold endpoints
-# after the tree, nearly every scan input among them.)
-export HOLD_SLACK_MARGIN = 16
+# after the tree, nearly every scan input among them.) At 16 ps, in run release11-cnu2, global route
+# still found 2,504 hold endpoints under its 18 ps and took about 53 minutes over them. At 18 ps, on the
+# same placement in run fit11-cnu2, the tree step repaired 8,978 endpoints with 7,515 buffers (448 s
+# against 365 s) and global route found 393, which its timing repair took with 375 buffers in 14
+# minutes, setup included (runs/fit11-cnu2.rst).
+export HOLD_SLACK_MARGIN = 18
 # Hold at global route (flow/grt_pre.tcl, and again after the second slew repair in
 # flow/grt_post.tcl). In run trial11-cnu2 the extraction read hold at FF up to 14.4 ps worse than the
 # global-route estimate at the same endpoint (scan inputs in a list store); 18 ps covers that and the
@@ -84,6 +88,13 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # Slew repair again after the stage's timing repair
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+# Detailed route on ROUTE_CORES threads (flow/drt_pre.tcl), the one step that keeps every core busy
+# (7.3 of 8 in run release11-cnu2, 100 minutes). In run fit11-cnu2 it took 44 minutes on 14 threads,
+# with no violation, and a peak of 46.0 GB of the machine's 48: the router's memory follows the clips
+# done, not the workers in flight (runs/eco-route-trials.rst), so nothing else may run beside it. The
+# count is pinned, as NUM_CORES is, so that a rebuild repeats the route.
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
+export ROUTE_CORES = 14
 # The kit has no antenna rules, so repair would only add work.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
