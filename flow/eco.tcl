@@ -609,3 +609,23 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # the machine stopped it.
 write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# For the route session (flow/eco_route.tcl): the cells swapped in place, and the nets left without wires.
+# With none of the latter it builds the block from the routed database that this session read, since
+# this session's extraction dropped the router's patches from the wires it wrote.
+set stream [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
+foreach swap $vt_swaps {
+  lassign $swap inst old_master new_master
+  puts $stream "[$inst getName] $new_master"
+}
+close $stream
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+set stream [open $::env(RESULTS_DIR)/6_eco_open_nets.txt w]
+puts $stream $open_nets
+close $stream
+utl::info FLW 939 "$open_nets nets without wires, [llength $vt_swaps] cells swapped in place"

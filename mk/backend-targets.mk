@@ -9,7 +9,8 @@ FINAL_VARIANT ?= base
 FINAL_RESULTS = $(WORK)/results/asap7/nbldpc/$(FINAL_VARIANT)
 VIEWS_ORFS = $(ORFS) FLOW_VARIANT=views
 
-.PHONY: cts global-route route final eco eco-repair eco-route eco-swap views views-check views-check-selftest macro-placement signoff worst-paths
+.PHONY: cts global-route route final eco eco-repair eco-route eco-swap views views-check views-check-selftest macro-placement signoff \
+	signoff-views-checks worst-paths
 
 # The tree step loads the typical corner too, for the clock slew of the sinks (flow/post_cts.tcl).
 cts:
@@ -40,7 +41,8 @@ eco-repair:
 	$(ECO_ORFS) ECO_SOURCE_ODB=$(abspath $(RESULTS)/5_route.odb) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 eco-route:
-	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) ECO_SOURCE_ODB=$(abspath $(RESULTS)/5_route.odb) RUN_SCRIPT=flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route run
 
 eco-final:
 	$(ECO_ORFS) do-6_report do-gds
@@ -125,15 +127,26 @@ macro-placement:
 # Full rebuild from a clean tree through the timing ECO, then the views, sign-off and the project
 # checks, all on the ECO's database. The ECO reads the routed database, so the base run's own final
 # report and GDS (make final) are left out. Sign-off records its figures into runs/signoff.csv
-# (committed after a run that moves them). The project checks run whatever sign-off's verdict, and
-# the target fails at the end if either failed.
+# (committed after a run that moves them). Sign-off reads neither the views nor the checks' outputs, so
+# the views (about 11 minutes in run release-cnu2) and the project checks (about 9) run beside it, each
+# with its own log, and sign-off takes SIGNOFF_JOBS of the 15 cores so that the three together don't
+# oversubscribe the machine. Each part runs whatever the others' verdicts, and the target fails at the
+# end if any failed.
+SIGNOFF_JOBS = 12
 signoff: clean
 	$(MAKE) synth floorplan place cts route eco
-	$(MAKE) views FINAL_VARIANT=eco
-	@status=0; \
-	signoff run signoff/nbldpc.toml -D variant=eco -j 14 --record --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: sign-off or the project checks failed"; fi; \
+	$(MAKE) --no-print-directory signoff-views-checks
+
+# The part of make signoff after the ECO, on the database that the ECO left
+signoff-views-checks:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory views FINAL_VARIANT=eco > build/make-views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco > build/make-checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/nbldpc.toml -D variant=eco -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
+	wait $$views || { echo "make signoff: the views or their load check failed (build/make-views.log)"; status=1; }; \
+	wait $$checks || { echo "make signoff: the project checks failed (build/make-checks.log)"; status=1; }; \
+	cat build/make-views.log build/make-checks.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: sign-off, the views or the project checks failed"; fi; \
 	exit $$status
 
 # Worst five setup paths of func and mbist at SS and hold paths of every mode at FF, one OpenROAD session
