@@ -43,6 +43,9 @@ trial11-cnu2    2           global rt.  +0.0014  0        +0.0044   0        n/a
 trial11-cnu2    2           route       +0.0106  0        +0.0019   n/a      0      n/a
 release11-cnu2  2           global rt.  +0.0400  0        +0.0180   0        n/a    n/a
 release11-cnu2  2           route       +0.0180  0        +0.0010   n/a      0      n/a
+fit11-cnu2      2           global rt.  +0.0401  0        +0.0180   0        n/a    n/a
+fit11-cnu2      2           route       +0.0247  0        +0.0057   n/a      0      n/a
+fit11-cnu2      2           sign-off    +0.0247  0        +0.0057   n/a      0      42,041
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -84,6 +87,12 @@ The ``release11-cnu2`` rows come from the release run of flow 1.1, one
 ``release11-cnu2.rst``); its ``route`` row is the ECO's extraction of the
 routed block. ``placement-profile.rst`` is a study of global placement's
 run time on its floorplan.
+
+The ``fit11-cnu2`` rows come from the flow's steps from the tree on, run on
+``release11-cnu2``'s placement in a scratch clone of commit 9021f93 with the
+changes that then landed (record in ``fit11-cnu2.rst``); its ``route`` row is
+the ECO's extraction of the routed block, which the ECO left as it was, and
+its ``sign-off`` row the whole sign-off run on that block.
 
 Areas include the 23,034 um2 of the 18 macros.
 
