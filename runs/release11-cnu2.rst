@@ -190,3 +190,14 @@ for 2,576 more hold buffers after the tree (103 s more there) and 84 more
 setup endpoints at global route. The trial was stopped at 11:57 as the hold
 repair began, so neither that repair's time, nor the stage's end, nor the
 detailed route of a block with about 2,600 more buffers was measured.
+
+Later: this run's routed block with the ECO's swaps
+===================================================
+
+After the session, the ECO's threshold-voltage swaps in place
+(``flow/eco_vt.tcl``) ran on this run's routed database: one scan flop from
+L to R took the endpoint at +1.01 ps to +10.22 ps (worst hold +5.60 ps,
+setup +18.01 ps), and the ECO repaired nothing and opened no net. The back
+half of ``make signoff`` on that block is recorded in ``runs/fit11-cnu2.rst``
+("Rehearsal on release11-cnu2's block"): it found that the ECO's own
+database had lost the router's patches, which the route session now avoids.
