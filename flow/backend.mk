@@ -90,9 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 # Detailed route on ROUTE_CORES threads (flow/drt_pre.tcl), the one step that keeps every core busy
 # (7.3 of 8 in run release11-cnu2, 100 minutes). In run fit11-cnu2 it took 44 minutes on 14 threads,
-# with no violation, and a peak of 46.0 GB of the machine's 48: the router's memory follows the clips
-# done, not the workers in flight (runs/eco-route-trials.rst), so nothing else may run beside it. The
-# count is pinned, as NUM_CORES is, so that a rebuild repeats the route.
+# with no violation, and a peak of 46.0 GB (46.0 million kB resident, 93% of the machine's memory): the
+# router's memory follows the clips done, not the workers in flight (runs/eco-route-trials.rst), so
+# nothing else may run beside it. The count is pinned, as NUM_CORES is, so that a rebuild repeats the
+# route: a second route of fit11-cnu2's global route at 14 threads wrote the same database.
 export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 export ROUTE_CORES = 14
 # The kit has no antenna rules, so repair would only add work.

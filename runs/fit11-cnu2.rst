@@ -89,8 +89,12 @@ The detailed route's step log reads 66 minutes: the route was held
 rehearsal below used the machine, and its log shows that pause as the time
 of one ``read_liberty``; the route itself took 44.5 minutes (pin access 2.6,
 the four passes 13.1, 16.9, 7.6 and 2.6). Its memory rose to 43.4 GB by the
-end of the first pass and 44.9 GB in the second, as at eight threads
-(42.9 GB): with 2 GB left on the machine, nothing may run beside it.
+end of the first pass and 44.9 GB in the second (the router's own report),
+as at eight threads (42.9 GB); the process peaked at 46.0 million kB
+resident, 93% of the machine's memory, so nothing may run beside it. A
+second detailed route of this run's global route, alone at the same 14
+threads after this run, took 44.3 minutes (46.4 million kB) and wrote the
+same database (SHA-1 prefix ``e9d71087``), so the pinned route repeats.
 
 Global route's hold repair took 393 endpoints to 18 ps with 375 buffers, and
 the whole timing repair (setup and hold) 14 minutes against 62; the stage
