@@ -47,15 +47,16 @@ list format of the design specification: entry k in bits [12k+11:12k], symbol
 in [12k+5:12k], cost in [12k+11:12k+6], sorted by rising cost. A frame is 768
 transfers in symbol order (symbol v = 96j + t), the first with ``det_first``
 and the last with ``det_last``. ``det_valid`` may fall between transfers of a
-frame, and ``det_valid`` must not depend on ``det_ready``. The non-void
-entries of a list carry distinct symbols, and the decoder's result for any
-other list is not specified. The costs are on the scale that the
+frame, and ``det_valid`` must not depend on ``det_ready``. Once ``det_valid``
+is high, it stays high with the same inputs until the transfer is taken. The
+non-void entries of a list carry distinct symbols, and the decoder's result
+for any other list is not specified. The costs are on the scale that the
 missing-entry offset assumes, so the offset is set for the detector's cost
 scale.
 
 ``det_ready`` is low only:
 
-* while ``rst_n`` is low and for the cycles that its synchronizer needs,
+* while ``rst_n`` is low and for up to four ``clk`` edges after it rises,
 * from BIST acceptance until BIST is done,
 * at the start of a frame, while both channel slots are taken and the backlog
   flag is clear (the decoder's own rate).
@@ -69,9 +70,9 @@ Frame numbering and overflow
 Every transfer with ``det_first`` that is taken starts a frame and is given
 the next frame number (15 bits, from 0 after reset, wrapping). When it finds
 no free channel slot (possible only with the backlog flag set), the frame is
-taken whole and discarded, and the overflow counter counts it. The frame
-number still advances, so the numbers of the codewords that leave the block
-show the gap.
+taken whole and discarded, and the overflow counter counts it when its first
+transfer is taken. The frame number still advances, so the numbers of the
+codewords that leave the block show the gap.
 
 Malformed frames
 ----------------
@@ -114,6 +115,7 @@ beat  bits      content
 
 ``bm_last`` is high on beat 95. ``bm_valid`` depends only on a finished output
 slot, and once high it stays high with the same data until the beat is taken.
+``bm_valid`` may fall between the beats of a codeword.
 
 Register ring
 =============
@@ -138,16 +140,18 @@ a reset in mid-packet cannot shift the framing for good. A request whose hop
 count is not zero, and every reply, is forwarded: a request with its hop
 count decremented, a reply with all four bytes unchanged, and a fixed latency of six ``ring_clk``
 cycles from the first byte in to the first byte out. A request with hop count
-zero is taken: the node performs the access and sends the reply in its place,
-with byte 0 at zero, the command's bit 7 set, the status in bits [2:1], the
-address, and the read data (the write data for a write).
+zero is taken: the node performs the access and sends the reply in its place.
+Byte 0 of the reply is zero, byte 1 is the request's command with bit 7 set
+and the status in bits [2:1], and byte 2 is the address. Byte 3 of a reply is
+the write data for a write, and for a read the read data, or 0 with status 1
+or 2.
 
 ====== =========================================================
 status meaning
 ====== =========================================================
 0      done
 1      core reset: the access met a core reset and was not done
-2      unknown address: nothing was written; read data is 0
+2      unknown address: nothing was written
 ====== =========================================================
 
 In detail, when a packet's bytes are sampled at ``ring_clk`` edges E to
@@ -156,7 +160,8 @@ bytes from edges E + 5 to E + 8, so the next node samples byte 0 at E + 6.
 The node's own reply leaves at the first edge at which its output is free, and
 has priority there: a packet whose first byte would leave during the reply or
 the idle cycle after it is dropped. With ``clk`` at 1.0 GHz the first reply
-byte leaves 13 ``ring_clk`` cycles after the request's first byte.
+byte leaves 13 ``ring_clk`` cycles after the request's first byte (the next
+node samples it at E + 13).
 
 The controller keeps one access in flight at a time: it sends the next
 request after the reply of the last has returned. A packet that arrives while
@@ -175,7 +180,7 @@ a byte at a time, and the bytes of one value are not sampled together.
 address name             access reset   content
 ======= ================ ====== ======= ==========================================
 0x00    id               r      0x4E    block identifier
-0x01    bist_control     w      0       bit 0: 1 requests a BIST run
+0x01    bist_control     w      0       bit 0: 1 requests a BIST run; reads as 0
 0x02    weak_threshold   rw     8       bits [5:0]: weak-gap threshold
 0x03    missing_offset   rw     8       bits [5:0]: missing-entry offset
 0x04    iteration_limit  rw     8       bits [3:0]: 1 to 8; 0 writes as 1, 9 to
@@ -201,7 +206,8 @@ address name             access reset   content
 0x14    bist_cycles_high r      0       same, bits [15:8]
 ======= ================ ====== ======= ==========================================
 
-All other addresses reply with status 2.
+All other addresses reply with status 2. Bits that the table does not name
+read as 0 and ignore writes.
 
 ``weak_threshold``, ``missing_offset`` and ``iteration_limit`` are sampled
 when a codeword starts, so a write while decoding applies from the next
@@ -213,33 +219,36 @@ out the few cycles that write the header and the grade.
 Where requests meet
 ===================
 
-==================================================== ============================
-case                                                  outcome
-==================================================== ============================
-frame finishes filling while the other slot decodes   the sequencer starts it when
-                                                      the decoder is free and an
-                                                      output slot is free
-decoding ends and a frame is filling                  independent: the writer owns
-                                                      only the filling slot
-both output slots unread, a channel slot full         backlog flag set; further
-                                                      frames that find no free slot
-                                                      are discarded and counted
-BIST request while any slot is not free or a frame    refused, status bit 2; no
-is being received                                     traffic is disturbed
-BIST request with all slots free                      accepted; ``det_ready`` and
-                                                      ``bm_valid`` low until done;
-                                                      afterwards every slot free
-``det_first`` taken on the edge that completes a     refused: the writer is no
-BIST request                                          longer between frames
-register write while decoding                         applies from the next
-                                                      codeword
-both channel slots full when an output slot frees     the older frame starts first,
-                                                      so codewords leave in the
-                                                      order their frames arrived
-ring access during a core reset                       reply with status 1
-ring reset during an access                           access dropped, no reply
-==================================================== ============================
+========================================================== ============================
+case                                                        outcome
+========================================================== ============================
+frame finishes filling while the other slot decodes         the sequencer starts it when
+                                                            the decoder is free and an
+                                                            output slot is free
+decoding ends and a frame is filling                        independent: the writer owns
+                                                            only the filling slot
+both output slots unread, a channel slot full               backlog flag set; further
+                                                            frames that find no free slot
+                                                            are discarded and counted
+BIST request while any slot is not free or a frame          refused, status bit 2; no
+is being received                                           traffic is disturbed
+BIST request with all slots free                            accepted; ``det_ready`` and
+                                                            ``bm_valid`` low until done;
+                                                            afterwards every slot free
+``det_first`` taken on the edge that completes a           refused: the writer is no
+BIST request                                                longer between frames
+register write while decoding                               applies from the next
+                                                            codeword
+both channel slots full when an output slot frees           the older frame starts first,
+                                                            so codewords leave in the
+                                                            order their frames arrived
+ring access during a core reset                             reply with status 1
+BIST request within two ``clk`` cycles after a slot frees  accepted or refused
+ring reset during an access                                 access dropped with no
+                                                            reply; a write may
+                                                            already have been done
+========================================================== ============================
 
 After a BIST run, the fail bits stay until the next accepted BIST start, and
-an accepted start also clears the refused bit. A BIST
-request while BIST runs is refused.
+an accepted start clears the done and refused bits. A BIST request while BIST
+runs is refused.

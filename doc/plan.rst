@@ -407,7 +407,8 @@ reset, since ASAP7's scan flops have no asynchronous reset. Asserting through
 the flops means that a reset never changes a port or a register between clock
 edges. The handshake outputs ``det_ready``, ``bm_valid`` and
 ``ring_out_valid`` are gated by their domain's synchronized reset, so they fall
-at the second edge after the reset pin falls and no port completes a transfer
+at the second edge after the reset pin falls (a transfer can still complete at
+that edge, none at the third) and no port completes a transfer
 while the logic behind it is in reset. In scan mode ``test_mode`` takes the
 synchronizers out of the reset path.
 
