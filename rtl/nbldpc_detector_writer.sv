@@ -178,11 +178,12 @@ module nbldpc_detector_writer (
         frame_number <= frame_number + 15'd1;
       end
 
-      // A det_first with det_last inside a frame drops two frames at once
+      // A det_first with det_last inside a frame drops two frames at once, and the second waits
+      // in malformed_pending while another drop takes the pulse
       frame_started <= start_frame;
-      frame_overflow <= start_frame && !last_q && !next_has_slot;
+      frame_overflow <= start_frame && !(in_frame && has_slot) && !new_slot_free;
       frame_malformed <= drop_old || end_bad || malformed_pending;
-      malformed_pending <= drop_old && end_bad;
+      malformed_pending <= (drop_old && end_bad) || (malformed_pending && (drop_old || end_bad));
       done_pipe <= {done_pipe[0], end_good && has_slot};
     end
   end

@@ -105,7 +105,7 @@ fixed from that netlist: die 314.906 x 225.987 um (71,165 um2), core
 310.824 x 221.670 um at 56.0% before the scan swap. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-One change has been made since the freeze. The ``rtl`` check of the whole
+Two changes have been made since the freeze. First, the ``rtl`` check of the whole
 sign-off run of ``full-cnu2`` paired registers of the variable-node front end
 by name, but synthesis had widened its eight unpacked arrays into rows of
 four words, so one name meant another bit on each side (``match_cost[1][0]``
@@ -115,3 +115,17 @@ steps. The arrays are now declared packed, which gives both sides the same
 flop names and was proved equal to the old RTL register by register. The
 testbench (15 of 15), coverage and mutants pass on it. Runs up to
 ``spread-cnu2`` used the RTL before this change.
+
+Second, two frame counters of the detector writer missed frames that the
+interface specification counts (Frame numbering and overflow, Malformed
+frames), and the testbench's ``overflow_single`` and ``malformed_double``
+runs fail on the RTL before the change. A discarded frame whose first
+transfer also carries ``det_last`` was not counted as overflow, because the
+overflow flag left out frames that end on their first transfer. It now
+depends only on whether the new frame found a slot, free or taken over from
+the partial frame that it ends. A ``det_first`` with ``det_last`` inside a
+frame keeps its second drop pending for the next cycle, and when another drop
+fell in that cycle the pending one was cleared unsent, so the malformed
+counter lost one. The pending drop now stays until it has been sent. The
+outline is unchanged. Runs up to ``fit11-cnu2`` used the RTL before this
+change.

@@ -109,8 +109,18 @@ module nbldpc_tb;
   real watchdog_us = 200.0;
 
   // Failure and pass
+  string run_part = "";
+  int failures_reported = 0;
+
+  // A run made of parts names the part in every message. A check of the block in a part that a
+  // reset follows reports its failure without stopping the run, so the later parts still run.
+  function automatic void report_failure(string reason);
+    $display("BENCH FAIL %s at %0.3f ns: %s%s", test_name, $realtime, run_part == "" ? "" : {"part ", run_part, ": "}, reason);
+    failures_reported++;
+  endfunction
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, reason);
+    report_failure(reason);
     $finish;
   endfunction
 
@@ -424,6 +434,7 @@ module nbldpc_tb;
     outputs_finished = 0;
     failed_outputs = 0;
     output_frames.delete();
+    beats_taken = 0;
     bm_pending = 0;
     ready_low_length = 0;
   endfunction
@@ -917,6 +928,47 @@ module nbldpc_tb;
     end
   endtask
 
+  // Each of count queued transfers is taken at the edge after the one before, the first at the edge it is presented
+  task automatic expect_consecutive_transfers(int count, string what, output bit taken);
+    int waited;
+    taken = 0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("%s: the first transfer was not presented within 20 cycles", what));
+      end
+    end while (det_valid !== 1'b1);
+    for (int k = 0; k < count; k++) begin
+      if (k != 0) begin
+        @(posedge clk);
+      end
+      if (det_valid !== 1'b1 || det_ready !== 1'b1) begin
+        report_failure($sformatf("%s: transfer %0d of %0d was not taken on its cycle (det_valid %b, det_ready %b)", what, k + 1,
+                                 count, det_valid, det_ready));
+        return;
+      end
+    end
+    taken = 1;
+  endtask
+
+  task automatic read_frame_counts(output int frames, output int malformed, output int overflow);
+    logic [7:0] value;
+    read_counter(REG_FRAMES_LOW, frames);
+    ring_read(REG_MALFORMED, value);
+    malformed = int'(value);
+    ring_read(REG_OVERFLOW, value);
+    overflow = int'(value);
+  endtask
+
+  function automatic string count_rise(string name, int earlier, int later, int expected);
+    if (later - earlier == expected) begin
+      return "";
+    end
+    return $sformatf(" %s rose by %0d, expected %0d;", name, later - earlier, expected);
+  endfunction
+
   // Every whole frame has left or was discarded, and the counters agree
   task automatic drain_and_check_body(bit allow_overflow);
     int overflow;
@@ -962,12 +1014,17 @@ module nbldpc_tb;
     expect_register(REG_LAST_CODEWORD, 8'h3F, expected, what);
   endtask
 
+  // The simulator finishes the time step after $finish, so nothing may print after a failure
   task automatic pass();
     if (ring_packets.size() != 0) begin
       fail($sformatf("the ring node sent %h without a request", ring_packets[0].bytes));
+    end else if (failures_reported != 0) begin
+      run_part = "";
+      fail($sformatf("the run went on to its end; failures reported above: %0d", failures_reported));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
     end
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // Random stalls on both ports while stress_on is set
@@ -1018,6 +1075,28 @@ module nbldpc_tb;
     if (also_ring) begin
       ring_rst_n = 1'b1;
     end
+  endtask
+
+  // Both reset pins fall between the parts of a run and stay low for the next part's start_up. The
+  // reset clears the counters of the block and of the monitor, and the drivers go back to their
+  // settings at time zero.
+  task automatic reset_between_parts(string next_part);
+    off_edge();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(clk_period / 2.0);
+    det_flush = 1;
+    wait (det_flush == 0);
+    det_enable = 1;
+    det_gate = 0;
+    det_gap_percent = 0;
+    bm_hold = 0;
+    bm_ready_percent = 100;
+    if (frames_started != 0 || whole_frames != 0 || outputs_started != 0 || beats_taken != 0) begin
+      fail("bench error: the core reset between the parts did not clear the monitor's counts");
+    end
+    run_part = next_part;
   endtask
 
   task automatic wait_bist_done();
@@ -1970,6 +2049,127 @@ module nbldpc_tb;
     end
   endtask
 
+  // Frames of one transfer that find no channel slot count as discarded and as malformed
+  task automatic test_overflow_single();
+    int index;
+    int first;
+    int decoded;
+    int frames [3];
+    int malformed [3];
+    int overflow [3];
+    bit taken;
+    string alone;
+    string nested;
+    load_case("limit1", index);
+    first = case_first[index];
+    if (case_limit[index] != 1) begin
+      fail("bench error: case limit1 must run at an iteration limit of 1");
+    end
+    bm_hold = 1;
+    start_up();
+    apply_settings(index);
+
+    // Two codewords wait unread and both channel slots fill, which sets the backlog flag
+    queue_case(index, 4, 0);
+    wait_detector_done(CODEWORD_TIMEOUT * 2);
+    repeat (50) @(posedge clk);
+    read_counter(REG_DECODED_LOW, decoded);
+    if (decoded != 2 || whole_frames != 4 || outputs_started != 0) begin
+      fail($sformatf("bench error: %0d codewords decoded, %0d whole frames, %0d left, expected 2, 4 and 0 before the test transfers",
+                     decoded, whole_frames, outputs_started));
+    end
+    read_frame_counts(frames[0], malformed[0], overflow[0]);
+    note($sformatf("before the test transfers: frames %0d, malformed_count %0d, overflow_count %0d", frames[0], malformed[0],
+                   overflow[0]));
+
+    // One transfer with det_first and det_last between frames
+    queue_transfer(first, 0, 1, 1);
+    expect_consecutive_transfers(1, "frame of one transfer with the backlog flag set", taken);
+    if (!taken) begin
+      return;
+    end
+    repeat (30) @(posedge clk);
+    read_frame_counts(frames[1], malformed[1], overflow[1]);
+
+    // The same transfer inside a frame that is being discarded drops that frame and is
+    // itself a discarded frame, so both counters rise by two
+    for (int s = 0; s < 100; s++) begin
+      queue_transfer(first, s, s == 0, 0);
+    end
+    queue_transfer(first, 100, 1, 1);
+    expect_consecutive_transfers(101, "discarded frame cut by a frame of one transfer", taken);
+    if (!taken) begin
+      return;
+    end
+    repeat (30) @(posedge clk);
+    read_frame_counts(frames[2], malformed[2], overflow[2]);
+
+    alone = {count_rise("frames", frames[0], frames[1], 1), count_rise("malformed_count", malformed[0], malformed[1], 1),
+             count_rise("overflow_count", overflow[0], overflow[1], 1)};
+    nested = {count_rise("frames", frames[1], frames[2], 2), count_rise("malformed_count", malformed[1], malformed[2], 2),
+              count_rise("overflow_count", overflow[1], overflow[2], 2)};
+    if (alone != "" || nested != "") begin
+      report_failure($sformatf("frame of one transfer with no free channel slot:%s inside a discarded frame:%s",
+                               alone == "" ? " as expected;" : alone, nested == "" ? " as expected" : nested));
+      return;
+    end
+
+    // The four whole frames leave intact once the stall ends
+    bm_hold = 0;
+    wait_outputs(4, CODEWORD_TIMEOUT * 4);
+    repeat (200) @(posedge clk);
+    if (bm_valid !== 1'b0 || outputs_finished != 4 || output_frames[0] != 0 || output_frames[1] != 1 || output_frames[2] != 2
+        || output_frames[3] != 3) begin
+      report_failure("the four whole frames did not leave as frames 0 to 3 alone");
+      return;
+    end
+    expect_register(REG_MALFORMED, 8'hFF, saturated(malformed_frames), "malformed count after the stall");
+  endtask
+
+  // A transfer with both flags inside a frame drops two frames, and a second one on the next cycle a third
+  task automatic test_malformed_double();
+    int index;
+    int first;
+    int frames;
+    logic [7:0] malformed;
+    bit taken;
+    load_case("clean", index);
+    first = case_first[index];
+    start_up();
+    apply_settings(index);
+    det_gap_percent = 0;
+
+    // 100 transfers of a frame, then two transfers with det_first and det_last, back to back
+    @(posedge clk);
+    for (int s = 0; s < 100; s++) begin
+      queue_transfer(first, s, s == 0, 0);
+    end
+    queue_transfer(first, 100, 1, 1);
+    queue_transfer(first, 101, 1, 1);
+    expect_consecutive_transfers(102, "frame cut by two frames of one transfer", taken);
+    if (!taken) begin
+      return;
+    end
+    repeat (30) @(posedge clk);
+    if (frames_started != 3 || malformed_frames != 3) begin
+      fail($sformatf("bench error: %0d frames started and %0d malformed, expected 3 and 3", frames_started, malformed_frames));
+    end
+    read_counter(REG_FRAMES_LOW, frames);
+    ring_read(REG_MALFORMED, malformed);
+    if (frames != 3 || malformed != 8'd3) begin
+      report_failure($sformatf("100 transfers of a frame, then two with det_first and det_last: frames %0d, malformed_count %0d, expected 3 and 3",
+                               frames, malformed));
+      return;
+    end
+
+    // Numbering goes on, so the next whole frame leaves as frame 3
+    queue_frame(first, 0);
+    drain_and_check(0);
+    if (output_frames.size() != 1 || output_frames[0] != 3) begin
+      report_failure("the whole frame after the three dropped ones did not leave as frame 3");
+    end
+  endtask
+
   // Register access rules, then each special case with its own settings written while the previous one decodes
   task automatic test_limits();
     int order [6];
@@ -2124,6 +2324,9 @@ module nbldpc_tb;
     wait (setup_done);
     if (test_name == "backlog") begin
       run_known = 1;
+      run_part = "overflow_single";
+      test_overflow_single();
+      reset_between_parts("backlog");
       test_backlog();
       pass();
     end
@@ -2169,6 +2372,9 @@ module nbldpc_tb;
     wait (setup_done);
     if (test_name == "malformed") begin
       run_known = 1;
+      run_part = "malformed_double";
+      test_malformed_double();
+      reset_between_parts("malformed");
       test_malformed();
       pass();
     end
