@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(VERILOG_FILES)'
 
 .PHONY: all test synth units floorplan global-place place grt image congestion-image route-image unit-image early \
-	floorplan-check sdc-check sdc-check-selftest ci ci-flow clean
+	floorplan-check sdc-check sdc-check-selftest sdc-check-eco-selftest ci ci-flow clean
 
 all: place
 
@@ -83,30 +83,42 @@ floorplan-check:
 	  2>&1 | tee build/checks/floorplan-check.txt
 
 # Clock uncertainty that the flow constraints give a macro data pin and a flop (scripts/check_flow_sdc.tcl),
-# on the globally placed block; the self-test reads release 1.0's flow constraints and must fail.
+# on the globally placed block, as the flow sees it and as the ECO sets it back to sign-off's. The
+# self-tests read release 1.0's flow constraints and the ECO's settings with the pins' hold unset, and
+# must fail.
 SDC_CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 SDC_CHECK = $(ORFS) CHECK_ODB=$(abspath $(SDC_CHECK_ODB)) RUN_SCRIPT=scripts/check_flow_sdc.tcl
 sdc-check:
 	@mkdir -p build/checks/sdc
-	set -o pipefail; $(SDC_CHECK) CHECK_SDC=constraints/nbldpc_flow.sdc CHECK_DIR=$(abspath build/checks/sdc) \
-	  RUN_LOG_NAME_STEM=sdc_check run 2>&1 | tee build/checks/sdc-check.txt
+	set -o pipefail; $(SDC_CHECK) CHECK_SDC=constraints/nbldpc_flow.sdc CHECK_ECO_TCL=flow/signoff_uncertainty.tcl \
+	  CHECK_DIR=$(abspath build/checks/sdc) RUN_LOG_NAME_STEM=sdc_check run 2>&1 | tee build/checks/sdc-check.txt
 	grep -q '^flow_sdc: PASS' build/checks/sdc-check.txt
 sdc-check-selftest:
 	@mkdir -p build/checks/sdc-selftest
-	$(SDC_CHECK) CHECK_SDC=tests/cases/nbldpc_flow_release_1_0.sdc CHECK_DIR=$(abspath build/checks/sdc-selftest) \
-	  RUN_LOG_NAME_STEM=sdc_check_selftest run > build/checks/sdc-check-selftest.txt 2>&1; status=$$?; \
+	$(SDC_CHECK) CHECK_SDC=tests/cases/nbldpc_flow_release_1_0.sdc CHECK_ECO_TCL=flow/signoff_uncertainty.tcl \
+	  CHECK_DIR=$(abspath build/checks/sdc-selftest) RUN_LOG_NAME_STEM=sdc_check_selftest run \
+	  > build/checks/sdc-check-selftest.txt 2>&1; status=$$?; \
 	grep '^flow_sdc:' build/checks/sdc-check-selftest.txt; \
-	if [ $$status -ne 0 ] && grep -q '^flow_sdc: FAIL 36 of 36 macro pins' build/checks/sdc-check-selftest.txt; then \
+	if [ $$status -ne 0 ] && grep -q '^flow_sdc: FAIL flow: 36 of 36 macro pins' build/checks/sdc-check-selftest.txt; then \
 	  echo "flow_sdc selftest: PASS (release 1.0's flow constraints fail)"; \
 	else echo "flow_sdc selftest: FAIL (release 1.0's flow constraints were not caught)"; exit 1; fi
+sdc-check-eco-selftest:
+	@mkdir -p build/checks/sdc-eco-selftest
+	$(SDC_CHECK) CHECK_SDC=constraints/nbldpc_flow.sdc CHECK_ECO_TCL=tests/cases/signoff_uncertainty_unset.tcl \
+	  CHECK_DIR=$(abspath build/checks/sdc-eco-selftest) RUN_LOG_NAME_STEM=sdc_check_eco_selftest run \
+	  > build/checks/sdc-check-eco-selftest.txt 2>&1; status=$$?; \
+	grep '^flow_sdc:' build/checks/sdc-check-eco-selftest.txt; \
+	if [ $$status -ne 0 ] && grep -q '^flow_sdc: FAIL eco: 36 of 36 macro pins' build/checks/sdc-check-eco-selftest.txt; then \
+	  echo "flow_sdc eco selftest: PASS (the pins' hold unset fails)"; \
+	else echo "flow_sdc eco selftest: FAIL (the pins' hold unset was not caught)"; exit 1; fi
 
 # CI's flow: global placement at the flow's thread count, so that CI judges the placement that the
 # flow builds, then the early sign-off run, the floorplan check and the flow constraints' check on it,
 # side by side. Each step's time is printed: ORFS's stages from their logs, the checks by ci-step-%.
-CI_CHECKS = early floorplan-check sdc-check sdc-check-selftest
+CI_CHECKS = early floorplan-check sdc-check sdc-check-selftest sdc-check-eco-selftest
 ci-flow: global-place
 	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(WORK)/logs/asap7/nbldpc/base | sed 's/^/ci-flow: /'
-	$(MAKE) --no-print-directory -j 4 --output-sync=target $(patsubst %,ci-step-%,$(CI_CHECKS)) \
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(patsubst %,ci-step-%,$(CI_CHECKS)) \
 	  EARLY_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_ARGS='$(RESULTS)/3_3_place_gp.odb --global'
 ci-step-%:
 	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory $* || status=$$?; \

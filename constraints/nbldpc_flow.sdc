@@ -27,7 +27,8 @@ set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ring_rst_n}]
 # from global route to extraction and missed by 10 ps, while the hold of the flops, scan shift among
 # them, kept its margin. The flow therefore repairs the macro pins against 15 ps more hold uncertainty
 # than the clock's 8 ps; a pin's figure stands in for its clock's. This is pessimism for the flow only:
-# sign-off times each mode with its own file, and the ECO stage takes it off again.
+# sign-off times each mode with its own file, and the ECO sets the pins back to the clock's 8 ps
+# (flow/signoff_uncertainty.tcl).
 set macro_clock_pins [get_pins -quiet {u_channel_bank_*.u_sram/clk u_message_bank_*.u_sram/clk \
   u_output_slot_*.u_regfile/rclk u_output_slot_*.u_regfile/wclk}]
 if {[llength $macro_clock_pins] != 20} {

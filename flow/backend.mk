@@ -2,6 +2,8 @@
 
 # Timing constraints again after the tree, with propagated clocks; ORFS drops SDC_FILE by then.
 export BACKEND_SDC_FILE = $(SDC_FILE)
+# Sign-off's uncertainty at the macro clock pins, for the ECO and the studies after routing
+export SIGNOFF_UNCERTAINTY_FILE ?= flow/signoff_uncertainty.tcl
 
 # Clock tree
 export PRE_CTS_TCL = flow/cts.tcl

@@ -17,7 +17,7 @@ read_db $::env(ECO_SOURCE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
 # The flow's extra hold uncertainty at the macro pins is for the steps before routing only.
-unset_clock_uncertainty -hold $macro_clock_pins
+source $::env(SIGNOFF_UNCERTAINTY_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/6_eco.rpt

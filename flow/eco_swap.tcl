@@ -15,7 +15,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
-unset_clock_uncertainty -hold $macro_clock_pins
+# The flow's extra hold uncertainty at the macro pins is for the steps before routing only.
+source $::env(SIGNOFF_UNCERTAINTY_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

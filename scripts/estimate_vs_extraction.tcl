@@ -22,10 +22,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(COMPARE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
-# The macro pins' extra hold uncertainty comes off, as in the ECO. This also brings back the clock's
-# setup uncertainty at those pins, which the pin setting had replaced.
+# Sign-off's uncertainty at the macro pins, as in the ECO
 if {[info exists macro_clock_pins]} {
-  unset_clock_uncertainty -hold $macro_clock_pins
+  source $::env(SIGNOFF_UNCERTAINTY_FILE)
 }
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]

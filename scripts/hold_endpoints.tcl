@@ -18,9 +18,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(COMPARE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
-# As in the ECO, the macro pins' extra hold uncertainty comes off.
+# Sign-off's uncertainty at the macro pins, as in the ECO
 if {[info exists macro_clock_pins]} {
-  unset_clock_uncertainty -hold $macro_clock_pins
+  source $::env(SIGNOFF_UNCERTAINTY_FILE)
 }
 source $::env(LAYER_PARASITICS_FILE)
 
