@@ -46,6 +46,8 @@ release11-cnu2  2           route       +0.0180  0        +0.0010   n/a      0  
 fit11-cnu2      2           global rt.  +0.0401  0        +0.0180   0        n/a    n/a
 fit11-cnu2      2           route       +0.0247  0        +0.0057   n/a      0      n/a
 fit11-cnu2      2           sign-off    +0.0247  0        +0.0057   n/a      0      42,041
+release11c-cnu2 2           global rt.  +0.0244  0        +0.0176   0        n/a    n/a
+release11c-cnu2 2           route       +0.0284  0        -0.0232   n/a      0      n/a
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
@@ -93,6 +95,12 @@ The ``fit11-cnu2`` rows come from the flow's steps from the tree on, run on
 changes that then landed (record in ``fit11-cnu2.rst``); its ``route`` row is
 the ECO's extraction of the routed block, which the ECO left as it was, and
 its ``sign-off`` row the whole sign-off run on that block.
+
+The ``release11c-cnu2`` rows come from one ``make signoff`` on a fresh clone
+at commit 8c65b2a, the first layout of the RTL with the counter mends
+(record in ``release11c-cnu2.rst``), stopped as the ECO's second route
+began; its ``route`` row is the ECO's extraction after the port-register
+step, whose moves took hold from +12.2 to -23.2 ps.
 
 Areas include the 23,034 um2 of the 18 macros.
 
