@@ -79,12 +79,17 @@ R, hold -16.04 ps) and found no further candidate (FLW-0926), so the repair
 put in 22 hold buffers for 15 endpoints, two slew buffers and one output
 buffer for ``ring_out_valid`` at 291.9 ps, and opened 58 nets (FLW-0939). The move step checks the moved
 register's arrival but not the hold of its own paths to other registers,
-and run ``fit11-cnu2`` had moved no register of this kind.
+and run ``fit11-cnu2`` had moved no register of this kind. Without the
+moves the ECO would still have acted: ``ring_out_valid`` read 291.9 ps of
+slew at the port, over the 288 ps trigger, driven by a ``BUFx2`` 117.9 um
+away, and its output buffer alone opens nets for the second route.
 
-The fix for the next run is in the move step: judge the hold (and setup) of
-the moved register's own paths after the move and keep it on its leaf
-where they would come within the ECO's triggers, or move the registers it
-drives with it. It belongs in ``flow/eco.tcl`` and is not made yet.
+The fixes for the next run are in the ECO and ahead of it. The move step
+should judge the hold (and setup) of the moved register's own paths after
+the move and keep the register on its leaf where they would come within
+the ECO's triggers, or move the registers that it drives with it. The
+``ring_out_valid`` port needs its slew margin before the detailed route.
+Neither is made yet (``flow/eco.tcl``, ``flow/grt_post.tcl``).
 
 What was not run
 ================
