@@ -99,3 +99,11 @@ the whole sign-off run, so there is no sign-off figure, no IR map, no
 routed picture and no worst-path table for this layout. The two RTL mends
 and the testbench were checked on the RTL only (``make test``'s groups and
 CI), and the flow fix by ``make sdc-check`` and its self-test.
+
+Global route's usage by layer capacity (``make congestion-image`` on
+``5_1_grt.odb``, after the stop), no overflow. The macro rows read full
+because their own blockages count as usage, and the busiest logic is the
+band between the bank rows and the mouths of the channels, as in earlier
+runs:
+
+.. image:: release11c-cnu2-congestion.png
