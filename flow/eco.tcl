@@ -118,6 +118,35 @@ foreach clock_name {clk ring_clk} {
 # nearer leaf. (In run close-cnu2 ready_q was 8.7 ps from the mean and was kept without a line; the
 # 77 ps that the flow's report showed on its port path lie between its early arrival and the late
 # arrival at the reference register, and no leaf move changes that.)
+# Worst slack of a register's paths on its inputs or outputs, "" where none is timed
+proc register_slack {cell direction property} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc show {slack} {
+  return [expr {$slack eq "" ? "none" : [format "%.2f ps" $slack]}]
+}
+
+proc smaller {a b} {
+  if {$a eq ""} {
+    return $b
+  }
+  if {$b eq ""} {
+    return $a
+  }
+  return [expr {min($a, $b)}]
+}
+
 set port_registers 0
 set port_moves 0
 dict for {name clock_pin} $port_clock_pins {
@@ -157,6 +186,28 @@ dict for {name clock_pin} $port_clock_pins {
     }
   }
   if {$best ne "" && $best ne $old_net && abs($best_arrival - $mean) < abs($arrival - $mean)} {
+    # A port register's own paths to and from other registers shift with its clock. In run
+    # release11c-cnu2 ten list_q registers moved 35 ps earlier, and their direct paths to
+    # channel_write_word went from +12.2 to -23.2 ps of hold. The shift at the slow corner is taken
+    # as the shift at both, which overstates it at the fast one, and a move that would take setup or
+    # hold under the ECO's triggers, and lower than now, is not made.
+    set cell [get_cells -of_objects $clock_pin]
+    set shift [expr {$best_arrival - $arrival}]
+    set hold_out [register_slack $cell output slack_min]
+    set hold_in [register_slack $cell input slack_min]
+    set setup_out [register_slack $cell output slack_max]
+    set setup_in [register_slack $cell input slack_max]
+    set hold_now [smaller $hold_out $hold_in]
+    set setup_now [smaller $setup_out $setup_in]
+    set hold_moved [smaller [expr {$hold_out eq "" ? "" : $hold_out + $shift}] [expr {$hold_in eq "" ? "" : $hold_in - $shift}]]
+    set setup_moved [smaller [expr {$setup_out eq "" ? "" : $setup_out - $shift}] [expr {$setup_in eq "" ? "" : $setup_in + $shift}]]
+    if {($hold_moved ne "" && $hold_moved < $::env(ECO_HOLD_TRIGGER) && $hold_moved < $hold_now) \
+        || ($setup_moved ne "" && $setup_moved < $::env(ECO_SETUP_TRIGGER) && $setup_moved < $setup_now)} {
+      utl::warn FLW 1000 [format "%s: %.1f ps from the mean, kept on %s: on %s its paths would read setup %s and hold %s (now %s and %s)" \
+        $name [expr {$arrival - $mean}] [$old_net getName] [$best getName] [show $setup_moved] [show $hold_moved] \
+        [show $setup_now] [show $hold_now]]
+      continue
+    }
     $iterm disconnect
     $iterm connect $best
     lappend moved_clock_nets $old_net $best
