@@ -84,12 +84,25 @@ moves the ECO would still have acted: ``ring_out_valid`` read 291.9 ps of
 slew at the port, over the 288 ps trigger, driven by a ``BUFx2`` 117.9 um
 away, and its output buffer alone opens nets for the second route.
 
-The fixes for the next run are in the ECO and ahead of it. The move step
-should judge the hold (and setup) of the moved register's own paths after
-the move and keep the register on its leaf where they would come within
-the ECO's triggers, or move the registers that it drives with it. The
-``ring_out_valid`` port needs its slew margin before the detailed route.
-Neither is made yet (``flow/eco.tcl``, ``flow/grt_post.tcl``).
+After the stop
+==============
+
+The move step now reads the worst setup and hold slack on a port
+register's inputs and outputs before it moves the register, shifts them by
+the leaf's arrival change, and keeps the register where it is if either
+would fall under the ECO's trigger (commit 489a5b0, FLW 1000). Run alone on
+this run's routed database into a scratch variant, it kept all ten back::
+
+    [WARNING FLW-1000] u_detector_writer.list_q[67]$_DFF_P_/CLK: 36.4 ps from the mean, kept on clknet_leaf_197_clk: on clknet_leaf_177_clk its paths would read setup 266.02 ps and hold -15.97 ps (now 299.91 ps and 17.92 ps)
+    [INFO FLW-0995] 250 port registers considered, 0 moved
+    [INFO FLW-0913] setup 28.35 ps (trigger 5), hold 12.25 ps (trigger 2), 1 pins above 288.0 ps, 0 capacitance violations
+    [INFO FLW-0939] 6 nets without wires, 0 cells swapped in place
+
+The predicted hold of the ten ranged from -2.92 to -17.99 ps. The
+registers stay 35 to 37 ps from the mean, inside sign-off's 50 ps. The ECO
+still puts an output buffer on ``ring_out_valid`` and opens 6 nets, so this
+layout would still need the second route. That port needs its slew margin
+before the detailed route, which is not made yet (``flow/grt_post.tcl``).
 
 What was not run
 ================
