@@ -48,6 +48,9 @@ fit11-cnu2      2           route       +0.0247  0        +0.0057   n/a      0  
 fit11-cnu2      2           sign-off    +0.0247  0        +0.0057   n/a      0      42,041
 release11c-cnu2 2           global rt.  +0.0244  0        +0.0176   0        n/a    n/a
 release11c-cnu2 2           route       +0.0284  0        -0.0232   n/a      0      n/a
+release11d-cnu2 2           global rt.  +0.0244  0        +0.0176   0        n/a    n/a
+release11d-cnu2 2           route       +0.0297  0        +0.0108   n/a      0      n/a
+release11d-cnu2 2           sign-off    +0.0253  0        +0.0108   n/a      0      n/a   
 =============== =========== =========== ======== ======== ========= ======== ====== ==========
 
 In the sign-off row the hold figure is the scan mode's, at SS, and DRC counts
