@@ -105,6 +105,12 @@ at commit 8c65b2a, the first layout of the RTL with the counter mends
 began; its ``route`` row is the ECO's extraction after the port-register
 step, whose moves took hold from +12.2 to -23.2 ps.
 
+The ``release11d-cnu2`` rows come from the release run of release 1.1, one
+``make signoff`` on a fresh clone at commit dda0e45 (record in
+``release11d-cnu2.rst``); its ``route`` row is the ECO's extraction, which
+edited nothing, and the ``--release`` run on the same build passed with the
+same figures.
+
 Areas include the 23,034 um2 of the 18 macros.
 
 RTL freeze

@@ -67,9 +67,25 @@ passed with 233 of 61,385 compare points resting on 20,000 random cycles;
 passed (``func`` netlist with SPEF: setup 72.9 ps slow, 263.2 ps fast), as
 did every project check. ``make signoff`` exited 0 after 5 h 31 min 41 s.
 
+Release run
+===========
+
+``signoff run signoff/nbldpc.toml -D variant=eco -j 14 --release --out
+build/signoff/release`` ran on the same build from 15:25 on 2026-12-28, with
+nothing else running and ``signoff/pending`` empty, after the clone had been
+brought to commit be9118e (that commit adds this record and the run's
+``runs/signoff.csv``, and changes nothing that the flow reads). It took
+51 min 29 s, 13.4 GB peak, and gave::
+
+    SIGNOFF PASS nbldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=18897 wire_length_um=1.2853e+06 power_mw=178.85 period_ns=1 setup_slack_ns=0.025333 hold_slack_ns=0.010767 ...
+
+``record`` passed 18 of 18 against the figures of the whole run in
+``runs/signoff.csv``. The mutants check noted the same survivors, 90, 95
+and 106.
+
 What was not run
 ================
 
-The ``--release`` run, the layout and unit pictures, the IR map and the
-worst-path excerpts on sign-off's parasitics, and the estimate study on
-this run: the session ended first.
+The layout and unit pictures, the IR map and the worst-path excerpts on
+sign-off's parasitics, and the estimate study on this run.
