@@ -1619,6 +1619,20 @@ module nbldpc_tb;
       end
       drain_and_check(0);
     end
+
+    // A core reset puts the BIST registers back at their reset values. The request made while BIST ran
+    // left refused set, the run left done set, and the fault run also left fail bits and bit 3.
+    expect_register(REG_BIST_STATUS, 8'h0F, with_faults ? 8'h0E : 8'h06, "BIST status ahead of a core reset");
+    note("core reset after the BIST run");
+    pulse_core_reset(-1, 0);
+    expect_reset_registers("after a core reset that follows a BIST run");
+    expect_register(REG_BIST_FAIL_C, 8'hFF, 8'h00, "channel bank fail bits after a core reset");
+    expect_register(REG_BIST_FAIL_M, 8'hFF, 8'h00, "message bank fail bits after a core reset");
+    expect_register(REG_BIST_FAIL_O, 8'h03, 8'h00, "output slot fail bits after a core reset");
+    read_counter(REG_BIST_CYCLES_LOW, bist_cycles);
+    if (bist_cycles != 0) begin
+      fail($sformatf("BIST cycles read %0d after a core reset, expected 0", bist_cycles));
+    end
   endtask
 
   // Core resets in mid-traffic, across every phase of a ring access, and long enough to hold an access
